@@ -16,15 +16,11 @@ def main():
              "package vbr_seed_pkg;",
              "",
              "  // T[i] = round(2^16 / (1 + (i + 0.5) / 256)), rounded half up",
-             "  localparam logic [16:0] SEED_TABLE [256] = '{"]
-    for start in range(0, 256, 8):
-        chunk = ", ".join(f"17'd{value}" for value in SEED_TABLE[start:start + 8])
-        separator = "," if start + 8 < 256 else ""
-        lines.append(f"    {chunk}{separator}")
-    lines += ["  };",
-              "",
-              "  function automatic logic [16:0] seed_entry(input logic [7:0] index);",
-              "    return SEED_TABLE[index];",
+             "  function automatic logic [16:0] seed_entry(input logic [7:0] index);",
+             "    case (index)"]
+    for index, value in enumerate(SEED_TABLE):
+        lines.append(f"      8'd{index}: return 17'd{value};")
+    lines += ["    endcase",
               "  endfunction",
               "",
               "endpackage",
