@@ -1,0 +1,303 @@
+#!/usr/bin/env python3
+"""Writes the test cases in tests/cases/ from the bit-exact model."""
+
+import argparse
+import math
+import pathlib
+import shutil
+
+import machines as host
+import oplist
+import vbr_model
+from vbr_format import quantize, to_signed32, ONE_RAW
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+
+
+class RecordingArithmetic(vbr_model.FixedArithmetic):
+    """Fixed-point arithmetic that notes every table word the units read."""
+
+    def __init__(self):
+        self.used = {"SINA": set(), "SINB": set(), "SATD": set(), "SATQ": set()}
+
+    def angle(self, x, memories):
+        index = (x & ((1 << 27) - 1)) >> 19
+        self.used["SINA"].add(index)
+        self.used["SINB"].add((index + 64) & 0xFF)
+        return super().angle(x, memories)
+
+    def saturation(self, psi_d, psi_q, memories, machine):
+        for psi, name in ((psi_d, "SATD"), (psi_q, "SATQ")):
+            magnitude = 0x7FFF_FFFF if psi == -(1 << 31) else abs(psi)
+            self.used[name].add(machine * 32 + min(magnitude >> 24, 31))
+        return super().saturation(psi_d, psi_q, memories, machine)
+
+
+class Plant:
+    """One machine of a case: data, operating point, and the events of its drive."""
+
+    def __init__(self, machine=None, operating=None, state_edit=None, param_edit=None):
+        self.machine = machine or host.Machine()
+        self.operating = operating or host.Operating()
+        self.field, self.state, self.torque, _ = host.steady_state(self.machine, self.operating)
+        if state_edit:
+            state_edit(self.state)
+        self.params = host.parameters(self.machine, self.field * self.machine.field_gain)
+        if param_edit:
+            param_edit(self.params)
+        self.sag = {}
+        self.jump = {}
+        self.torque_step = {}
+        self.unbalance = {}
+
+    def drive(self, step):
+        sag = 1.0
+        jump = 0.0
+        torque = self.torque
+        for start, value in self.sag.items():
+            if step >= start:
+                sag = value
+        for start, value in self.jump.items():
+            if step >= start:
+                jump = value
+        for start, value in self.torque_step.items():
+            if step >= start:
+                torque = value
+        voltages = host.stator_voltage(self.operating, self.machine.base_hz, step, sag, jump)
+        for start, phase in self.unbalance.items():
+            if step >= start:
+                voltages[phase] *= 0.2
+        return [quantize(v) for v in voltages] + [quantize(torque)]
+
+    def writes(self, number, tables):
+        writes = host.memory_writes("PARAM", number * 16, host.word_pairs(oplist.PARAM_WORDS, self.params))
+        writes += host.memory_writes("STATE", number * 16, host.word_pairs(oplist.STATE_WORDS, self.state))
+        sat = host.saturation_words(self.machine)
+        for name in ("SATD", "SATQ"):
+            for segment in range(32):
+                address = number * 32 + segment
+                if tables is None or address in tables[name]:
+                    writes += host.memory_writes(name, address, [sat[segment]])
+        return writes
+
+
+def table_writes(tables):
+    words = host.sine_words()
+    writes = []
+    for name in ("SINA", "SINB"):
+        for index in range(256):
+            if tables is None or index in tables[name]:
+                writes += host.memory_writes(name, index, [words[index]])
+    return writes
+
+
+class Case:
+    def __init__(self, name, plants, steps, full_tables=False):
+        self.name = name
+        self.plants = plants
+        self.steps = steps
+        self.full_tables = full_tables
+        self.restart_steps = 0
+        self.update = []
+        self.midrun = []
+
+    def init_writes(self, tables):
+        writes = table_writes(tables)
+        for number, plant in enumerate(self.plants):
+            writes += plant.writes(number, tables)
+        return writes
+
+    def simulate(self, lanes, tables):
+        arith = RecordingArithmetic()
+        engine = vbr_model.Engine(lanes=lanes, arith=arith)
+        for address, data in self.init_writes(tables):
+            engine.reg_write(address, data)
+        drives = []
+
+        def drive(step, machine):
+            beat = self.plants[machine].drive(step)
+            drives.append(beat)
+            return beat
+
+        net, shaft = engine.run(self.steps, drive, midrun=self.midrun)
+        if self.restart_steps:
+            for address, data in self.update:
+                engine.reg_write(address, data)
+            more_net, more_shaft = engine.run(self.restart_steps, drive, first_step=self.steps)
+            net += more_net
+            shaft += more_shaft
+        return arith.used, drives, net, shaft
+
+    def write(self, directory, lanes):
+        machines = 2 * lanes
+        if len(self.plants) != machines:
+            self.plants = (self.plants * machines)[:machines]
+        if self.full_tables:
+            tables = None
+        else:
+            used, _, _, _ = self.simulate(lanes, None)
+            tables = used
+        used, drives, net, shaft = self.simulate(lanes, tables)
+        if tables is not None and any(not used[name] <= tables[name] for name in used):
+            raise RuntimeError(f"{self.name}: table words used without being loaded")
+        init = self.init_writes(tables)
+
+        path = directory / self.name
+        if path.exists():
+            shutil.rmtree(path)
+        path.mkdir(parents=True)
+        meta = [self.steps, machines, self.restart_steps, len(init), len(self.update), len(self.midrun)] + [0] * 10
+        _write(path / "meta.hex", [f"{word:08x}" for word in meta])
+        _write(path / "init.hex", [f"{(address << 32) | data:012x}" for address, data in init])
+        _write(path / "update.hex", [f"{(address << 32) | data:012x}" for address, data in self.update])
+        _write(path / "midrun.hex", [f"{step:04x}{slot:04x}{address:04x}{data:08x}"
+                                     for step, slot, address, data in self.midrun])
+        _write(path / "drive.hex", [_hex_words(beat[::-1]) for beat in drives])
+        _write(path / "net.hex", [_hex_words(beat[::-1]) for beat in net])
+        _write(path / "shaft.hex", [_hex_words(beat[::-1]) for beat in shaft])
+        return len(init), len(drives), len(net), len(shaft)
+
+
+def _hex_words(words):
+    return "".join(f"{word & 0xFFFF_FFFF:08x}" for word in words)
+
+
+def _write(path, lines):
+    path.write_text("".join(line + "\n" for line in lines))
+
+
+# machine sets
+def fleet():
+    """Eight different machines at different operating points, all in steady state."""
+    data = [
+        (host.Machine(), host.Operating(power=0.8, power_factor=0.9, phase=0.00)),
+        (host.Machine(x_ls=0.12, x_mq=1.2, x_md=1.9, x_lkq=0.10, inertia=1.5), host.Operating(power=0.5, power_factor=0.95, phase=0.13)),
+        (host.Machine(x_ls=0.18, x_lfd=0.25, r_fd=0.0015, inertia=5.0), host.Operating(power=-0.6, power_factor=0.85, phase=0.41)),
+        (host.Machine(x_mq=1.0, x_md=1.1, x_lkd=0.10, r_kd=0.02), host.Operating(voltage=1.05, power=0.9, power_factor=0.9, phase=0.77)),
+        (host.Machine(inertia=0.8, knee=1.0), host.Operating(power=0.3, power_factor=1.0, phase=0.29)),
+        (host.Machine(x_ls=0.10, x_lkq=0.08, r_kq=0.03), host.Operating(voltage=0.95, power=-0.9, power_factor=0.9, phase=0.58)),
+        (host.Machine(base_hz=50.0, x_0=0.08), host.Operating(power=0.7, power_factor=0.8, phase=0.91)),
+        (host.Machine(r_s=0.005, inertia=2.2), host.Operating(power=0.1, power_factor=0.9, phase=0.05)),
+    ]
+    return [Plant(machine, operating) for machine, operating in data]
+
+
+def workload():
+    plants = fleet()
+    plants[3].sag = {6: 0.6, 12: 1.0}
+    plants[5].torque_step = {4: -0.5}
+    plants[6].unbalance = {8: 1}
+    plants[1].jump = {10: 0.3}
+    return Case("workload", plants, 16, full_tables=True)
+
+
+def latency():
+    return Case("latency", fleet(), 3)
+
+
+def reset():
+    plants = fleet()
+    plants[2].torque_step = {3: 0.2}
+    return Case("reset", plants, 8)
+
+
+def restart():
+    case = Case("restart", fleet(), 6)
+    case.restart_steps = 6
+    for number in (1, 4, 6):
+        plant = case.plants[number]
+        changed = dict(plant.params)
+        changed["f_fc"] *= 1.5
+        changed["speed_gain"] *= 0.5
+        changed["xq_base"] += 0.05
+        changed["xd_base"] += 0.03
+        changed["x0_third"] *= 1.2
+        for word, (lo, hi) in enumerate(oplist.PARAM_WORDS):
+            if changed[lo] != plant.params[lo] or changed[hi] != plant.params[hi]:
+                words = host.word_pairs([(lo, hi)], changed)
+                case.update += host.memory_writes("PARAM", number * 16 + word, words)
+    return case
+
+
+def midrun(machines):
+    case = Case("midrun", fleet(), 10)
+    slots = 10 * machines
+    plan = [(1, 3), (2, 0), (2, 5), (3, 7), (4, 2), (5, 6), (6, 1), (6, 4), (7, 0), (7, 3)]
+    for step, slot in plan:
+        if step * machines + slot + 2 >= slots:
+            continue
+        target = (slot + 3 + (step % 3)) % machines
+        while target in {slot % machines, (slot + 1) % machines, (slot + 2) % machines}:
+            target = (target + 1) % machines
+        if step % 2:
+            word = 8
+            value = case.plants[target].params["f_fc"] * (1.0 + 0.02 * (step + 1))
+            pair = host.word_pairs([oplist.PARAM_WORDS[word]], {"f_fc": value, "e_fd": case.plants[target].params["e_fd"]})
+            writes = host.memory_writes("PARAM", target * 16 + word, pair)
+        else:
+            word = 13
+            value = case.plants[target].state["hist_c"]
+            pair = host.word_pairs([oplist.STATE_WORDS[word]], {"hist_c": value + 0.01, "theta_step": case.plants[target].state["theta_step"]})
+            writes = host.memory_writes("STATE", target * 16 + word, pair)
+        for address, data in writes:
+            case.midrun.append((step, slot % machines, address, data))
+    return case
+
+
+def edges():
+    plants = fleet()
+
+    # the order of terms decides a saturated sum: +100, +100, -120 gives 8.0, not 80
+    def order(params):
+        params.update(f_fc=0.0, f_ff=12.5, f_fk=12.5, f_fs=0.0, f_fi=-15.0)
+
+    def order_state(state):
+        state.update(psi_fd=8.0, psi_kd=8.0, i_d=8.0)
+
+    plants[0] = Plant(param_edit=order, state_edit=order_state)
+
+    # tiny first pivot, then a zero one
+    def tiny(params):
+        params.update(xq_base=0.02, xd_base=0.02, kx_q=0.0, kx_d=0.0, x0_third=0.01)
+
+    def zero(params):
+        params.update(xq_base=0.0, xd_base=0.0, kx_q=0.0, kx_d=0.0, x0_third=0.0, minus_two_rho=0.0)
+
+    plants[1] = Plant(param_edit=tiny)
+    plants[2] = Plant(param_edit=zero)
+
+    # angle wrap forwards and backwards across one turn
+    def wrap_forward(state):
+        state.update(theta=1.0 - 2e-5, speed=8.0)
+
+    def wrap_backward(state):
+        state.update(theta=1e-5, speed=-15.0, theta_step=0.0)
+
+    plants[3] = Plant(state_edit=wrap_forward)
+    plants[4] = Plant(state_edit=wrap_backward, param_edit=lambda p: p.update(angle_step=0.0))
+
+    # saturation: clamp at segment 31, the most negative word, negative fluxes
+    def saturated(state):
+        state.update(psi_md=-5.0, psi_mq=-16.0)
+
+    plants[5] = Plant(machine=host.Machine(knee=0.5, saturation=0.9), state_edit=saturated)
+    plants[6] = Plant(machine=host.Machine(knee=0.5), operating=host.Operating(voltage=1.3, power=-0.8),
+                      state_edit=lambda s: s.update(psi_md=-1.4, psi_mq=-0.9))
+    plants[7].sag = {2: 0.0}
+    return Case("edges", plants, 5, full_tables=False)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lanes", type=int, default=4, choices=(3, 4))
+    parser.add_argument("--out", default=None)
+    args = parser.parse_args()
+    out = pathlib.Path(args.out) if args.out else ROOT / "tests" / "cases"
+    machines = 2 * args.lanes
+    for case in (workload(), latency(), restart(), midrun(machines), edges(), reset()):
+        sizes = case.write(out, args.lanes)
+        print(f"{case.name}: {sizes[0]} init writes, {sizes[1]} drive beats, {sizes[2]} net beats, {sizes[3]} shaft beats")
+
+
+if __name__ == "__main__":
+    main()
