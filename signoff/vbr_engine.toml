@@ -1,0 +1,31 @@
+# Sign-off configuration of the vbr_engine hard macro
+include = "signoff/vbr_engine.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/vbr_engine/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/vbr_engine/base/6_final.odb"
+gds = "build/flow/results/asap7/vbr_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vbr_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vbr_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The kit ships no simulation model of this macro.
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into chains by the flow after synthesis"
