@@ -1,21 +1,19 @@
 #!/usr/bin/env python3
-"""Runs the schedule rows cycle by cycle with the hardware timing and compares with the interpreter.
-
-Registers that must not carry anything across a slot boundary (lane results, captures, staging) are
-filled with random words at every slot start, so a row that relied on them would show as a mismatch.
-"""
+"""Checks the schedule package: row rules, then a cycle-by-cycle run against the interpreter."""
 
 import argparse
+import pathlib
 import random
 import sys
 from collections import defaultdict
 
 import oplist
-import schedule
+import rows
 import vbr_model
 from vbr_format import (CONSTANTS, SOURCES, term, sat48, write_back, seed, angle_lookup, saturation_lookup,
                         to_signed32)
 
+ROOT = pathlib.Path(__file__).resolve().parent.parent
 CONSTANT_CODES = {SOURCES[name]: to_signed32(value) for name, value in CONSTANTS.items()}
 
 
@@ -32,6 +30,8 @@ class CycleEngine:
         self.events = defaultdict(list)
         self.cycle = 0
 
+    # Registers that may not carry anything into a slot get random words at its start, so a row that
+    # reads one before writing it shows as a mismatch.
     def _poison(self):
         word = lambda: to_signed32(self.rng.getrandbits(32))
         self.res = [word() for _ in range(4)]
@@ -71,6 +71,10 @@ class CycleEngine:
     def run_slot(self, machine, drive, prologue):
         """One slot: machine is the electrical machine (ignored in the prologue). Returns the pushes."""
         self._poison()
+        carried = {31 - i for i in range(len(oplist.CARRIED))}
+        for word in range(32):
+            if prologue or word not in carried:
+                self.rf[word] = to_signed32(self.rng.getrandbits(32))
         if drive is not None:
             self.inputs = list(drive)
         refactor_machine = 0 if prologue else (machine + 1) % self.machines
@@ -154,6 +158,32 @@ class CycleEngine:
         return pushes
 
 
+def rule_problems(table):
+    """Row rules that the cycle simulation can't see."""
+    problems = []
+    slot = len(table)
+    win = [c for c, row in enumerate(table) if row["win"]]
+    state_writes = [c for c, row in enumerate(table) if row["st_wr"]]
+    if len(win) < 3 or win != list(range(win[0], win[0] + len(win))):
+        problems.append("fewer than 3 consecutive window rows")
+    elif state_writes and win[0] <= max(state_writes):
+        problems.append("window before the last state write")
+    for c, row in enumerate(table):
+        memory = row["st_rd"] or row["st_wr"] or row["pm_rd"]
+        tables = row["ang_go"] or row["sat_go"]
+        if row["win"] and (memory or tables):
+            problems.append(f"memory access in window row {c}")
+        if tables and c + 1 < slot and table[c + 1]["win"]:
+            problems.append(f"table read of row {c} lands in a window row")
+        if row["st_rd"] and row["st_wr"]:
+            problems.append(f"state read and write in row {c}")
+        if any(row["iss"]) and c > slot - 5:
+            problems.append(f"lane issue in row {c} ends after the slot")
+        if row["we"][0] and row["we"][1] and row["wa"][0] == row["wa"][1]:
+            problems.append(f"both write ports on one word in row {c}")
+    return problems
+
+
 def random_memories(rng, machines):
     """Machine data near a real operating point with random spread, so products stay in range."""
     import machines as host
@@ -212,10 +242,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--steps", type=int, default=3)
     parser.add_argument("--seeds", type=int, default=3)
+    parser.add_argument("--package", default=str(ROOT / "rtl" / "vbr_schedule_pkg.sv"))
     args = parser.parse_args()
     failed = False
-    for lanes in (4, 3):
-        _, table = schedule.best_schedule(lanes)
+    tables = rows.parse_package(pathlib.Path(args.package).read_text())
+    for lanes, function in ((4, "row_l4"), (3, "row_l3")):
+        table = tables[function]
+        rules = rule_problems(table)
+        print(f"LANES {lanes} rules: {'ok' if not rules else '; '.join(rules)}")
+        failed |= bool(rules)
         for seed_value in range(args.seeds):
             problems = check(lanes, table, args.steps, seed_value)
             status = "ok" if not problems else "; ".join(problems)

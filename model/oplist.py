@@ -1,9 +1,4 @@
-"""The machine step as one ordered list of operations.
-
-Slot m runs the electrical chain (E) of machine m and the refactor chain (R) of machine m + 1. The
-refactor chain reads state and parameters only and leaves its results in the carried register-file
-words, so running it twice (once more in the prologue after a stop) gives the same words.
-"""
+"""The machine step as one ordered list of operations."""
 
 # Parameter words (lo, hi) per machine
 PARAM_WORDS = [
@@ -156,9 +151,9 @@ def electrical_chain(ops):
     e = Chain("E", "", ops)
 
     # parameters and state of machine m
-    for word in range(14):
+    for word in (0, 1, 2, 3, 5, 7, 10, 12, 13):
         e.pm_rd(word)
-    for word in range(14):
+    for word in (0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 11, 12, 13):
         e.st_rd(word)
 
     # conductance for the next step
@@ -256,6 +251,8 @@ def electrical_chain(ops):
 
 
 def refactor_chain(ops):
+    # The refactor chain only reads state and parameters, so the prologue after a stop can run it again
+    # for machine 0 and get the same carried words.
     r = Chain("R", "r.", ops)
 
     # state and parameters of machine m + 1

@@ -90,3 +90,35 @@ def package_text(script, tables):
                 ""]
     out += ["endpackage", ""]
     return "\n".join(out)
+
+
+def parse_package(text):
+    """Rows of each function in a written package: {function: [row, ...]} (slot lengths from localparams)."""
+    import re
+    lengths = {name: int(value) for name, value in re.findall(r"localparam int (\w+) = (\d+);", text)}
+    tables = {}
+    function = None
+    cycle = None
+    for line in text.splitlines():
+        line = line.strip()
+        match = re.match(r"function automatic row_t (\w+)\(", line)
+        if match:
+            function = match.group(1)
+            suffix = function.split("_")[-1].upper()
+            tables[function] = [empty_row() for _ in range(lengths[f"SLOT_CYCLES_{suffix}"])]
+            continue
+        match = re.match(r"8'd(\d+): begin", line)
+        if match:
+            cycle = int(match.group(1))
+            continue
+        match = re.match(r"row\.(\w+)(?:\[(\d+)\])? = \d+'d(\d+);", line)
+        if line.startswith("row.") and not match:
+            raise ValueError(f"unparsed row line: {line}")
+        if match:
+            name, index, value = match.group(1), match.group(2), int(match.group(3))
+            row = tables[function][cycle]
+            if index is None:
+                row[name] = value
+            else:
+                row[name][int(index)] = value
+    return tables

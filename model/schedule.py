@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""List scheduler: places the operation list on the lanes and units of one slot and writes the rows.
-
-Every value lives in a register (lane result, capture register or register-file word) from the cycle it
-becomes visible until the next write of that register. A value that must outlive its register is copied
-into a free register-file word through a write port. A value with consumers still to be placed always
-keeps one location that nothing later overwrites, so a consumer can always be placed.
-"""
+"""Places the operation list on the lanes and units of one slot and writes the schedule package."""
 
 import argparse
 import pathlib
@@ -51,6 +45,10 @@ class Node:
 
 
 class Scheduler:
+    # Ops are placed cycle by cycle in order of their latest start. Every sum is copied into a free
+    # register-file word in the cycle it appears and held there until its last reader is placed, so
+    # no later write-back can take a value that is still needed. State and parameter values are read
+    # again when needed rather than held.
     def __init__(self, lanes, slot_cycles, window, net_target=36, carry_target=None, seed=0):
         self.random = random.Random(seed)
         self.jitter = 0 if seed == 0 else 6
@@ -61,7 +59,7 @@ class Scheduler:
         self.slot = slot_cycles
         self.window = window
         self.memory_limit = slot_cycles - 5 - window
-        self.win_rows = list(range(self.memory_limit + 3, slot_cycles - 2))
+        self.win_rows = []
         self.carried_words = {name: 31 - i for i, name in enumerate(oplist.CARRIED)}
         self.free_words = [w for w in range(32) if w not in self.carried_words.values()]
         self.free_words += sorted(self.carried_words.values())
@@ -75,7 +73,6 @@ class Scheduler:
         self.undo = []
         self.fields = []
         self.current_inputs = set()
-        self.closing = set()
         self._build_nodes()
         self.lazy = {}
         self.state_writes = {}
@@ -175,7 +172,6 @@ class Scheduler:
                         limit = consumer.latest - distance
                     node.latest = min(node.latest, limit)
         for node in self.nodes:
-            node.rank = 0
             node.height = -node.latest - self.random.randint(0, self.jitter)
             if node.op.kind == "st_wr":
                 node.height += 200
@@ -451,8 +447,9 @@ class Scheduler:
         return t
 
     def _unit_result(self, reg, t_vis, values, chain):
-        entry = self._insert(reg, t_vis, values, chain, hold=True)
-        return entry
+        # A unit's capture is shared by both chains and is never copied, so a new lookup waits until
+        # every value of the last one has been read.
+        return self._insert(reg, t_vis, values, chain, hold=True)
 
     def _try(self, node, t, lane):
         """Places node at t (first issue for an accumulation). Returns the row fields or None."""
@@ -643,6 +640,14 @@ class Scheduler:
         for cycle, ports in self.rf_reads.items():
             for word, port in ports.items():
                 table[cycle]["ra"][port] = word
+        # the window runs from the first row clear of every memory access to two rows before the end
+        first = 0
+        for cycle, row in enumerate(table):
+            if row["st_rd"] or row["st_wr"] or row["pm_rd"]:
+                first = max(first, cycle + 1)
+            if row["ang_go"] or row["sat_go"]:
+                first = max(first, cycle + 2)
+        self.win_rows = list(range(first, self.slot - 2))
         for cycle in self.win_rows:
             table[cycle]["win"] = 1
         return table

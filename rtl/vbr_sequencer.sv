@@ -50,7 +50,6 @@ module vbr_sequencer
   localparam int MACHINES = vbr_pkg::machines(LANES);
   localparam int SLOT_CYCLES = vbr_pkg::slot_cycles(LANES);
   localparam logic [2:0] LAST_MACHINE = 3'(MACHINES - 1);
-  localparam logic [7:0] LAST_ROW = 8'(SLOT_CYCLES - 1);
 
   localparam int SATD = 0;
   localparam int SATQ = 1;
@@ -59,7 +58,7 @@ module vbr_sequencer
   localparam int PARAM = 4;
   localparam int STATE = 5;
 
-  logic [7:0] next_index;
+  logic [SLOT_CYCLES-1:1] pointer;
   logic       last_row;
   logic       prologue;
   logic [2:0] machine;
@@ -77,6 +76,7 @@ module vbr_sequencer
   logic       loading;
   logic       suppress;
   row_t       table_row;
+  row_t       first_row;
   row_t       masked_row;
 
   // Slot decision
@@ -94,11 +94,26 @@ module vbr_sequencer
   assign suppress = start_prologue | (continuing & prologue);
   assign following_machine = (machine == LAST_MACHINE) ? 3'd0 : machine + 3'd1;
 
-  // Schedule table
-  if (LANES == 4) begin : g_four_lanes
-    assign table_row = row_l4(next_index);
-  end else begin : g_three_lanes
-    assign table_row = row_l3(next_index);
+  // Schedule table, read through a one-hot row pointer so that each row field is a plain OR of pointer bits
+  function automatic row_t schedule_row(input int index);
+    if (LANES == 4) begin
+      return row_l4(8'(index));
+    end
+    return row_l3(8'(index));
+  endfunction
+
+  assign first_row = schedule_row(0);
+
+  always_comb begin
+    table_row = first_row;
+    if (continuing) begin
+      table_row = '0;
+      for (int r = 1; r < SLOT_CYCLES; r++) begin
+        if (pointer[r]) begin
+          table_row = table_row | schedule_row(r);
+        end
+      end
+    end
   end
 
   // The prologue runs only the refactor chain, so every field of chain E is cleared
@@ -131,19 +146,17 @@ module vbr_sequencer
     end
   end
 
-  // Row counter and run state
+  // Row pointer and run state
   always_ff @(posedge clk) begin
     if (rst) begin
-      next_index <= 8'd0;
+      pointer <= '0;
       last_row <= 1'b0;
       active <= 1'b0;
       prologue <= 1'b0;
       running <= 1'b0;
     end else begin
-      if (loading) begin
-        next_index <= (next_index == LAST_ROW) ? 8'd0 : next_index + 8'd1;
-      end
-      last_row <= loading & (next_index == LAST_ROW);
+      pointer <= {pointer[SLOT_CYCLES-2:1], slot_start | start_prologue};
+      last_row <= pointer[SLOT_CYCLES-1];
       active <= loading;
       if (slot_start || start_prologue) begin
         prologue <= start_prologue;
