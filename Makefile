@@ -1,0 +1,27 @@
+# vbr_engine build
+
+.PHONY: all
+all: place
+
+include flow/flow.mk
+
+SIGNOFF_CONFIG = signoff/vbr_engine.toml
+SIGNOFF_JOBS  ?= 8
+
+# Testbench, coverage and mutants on the RTL
+.PHONY: bench mutants coverage early ci
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/bench
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff/coverage
+
+# Constraints and taps on the placed database
+early: $(FLOW_STAMPS)/place.done
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Continuous integration: the RTL checks, then the flow through placement
+ci: bench mutants place check-floorplan early

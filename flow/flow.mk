@@ -1,0 +1,124 @@
+# Physical flow of vbr_engine, from synthesis to the final database
+
+FLOW_HOME  ?= /opt/orfs/flow
+VBR_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(VBR_ROOT)/build/flow
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/vbr_engine/base
+FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/vbr_engine/base
+FLOW_STAMPS  = $(FLOW_BUILD)/stamps
+FLOW_THREADS ?= 8
+export VBR_ROOT
+
+# The platform overwrites DONT_USE_CELLS in its own config, so it is given here.
+# DFFHQx4 has no scan twin. The flow puts in the SDFH scan flops, which repair may then size.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(VBR_ROOT)/flow/config.mk WORK_HOME=$(FLOW_BUILD) \
+	NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Stage inputs, by content
+FLOW_SCRIPTS = $(VBR_ROOT)/flow/scripts
+FLOW_SYNTH_INPUTS     = $(VBR_RTL) $(VBR_ROOT)/flow/config.mk \
+                        $(VBR_ROOT)/flow/settings/synthesis.mk
+FLOW_FLOORPLAN_INPUTS = $(VBR_ROOT)/flow/settings/floorplan.mk \
+                        $(wildcard $(VBR_ROOT)/constraints/*.sdc) \
+                        $(addprefix $(FLOW_SCRIPTS)/,scan_swap.tcl pins.tcl macros.tcl \
+                          tapcell.tcl pdn.tcl check_stage.tcl)
+FLOW_PLACE_INPUTS     = $(VBR_ROOT)/flow/settings/placement.mk \
+                        $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl place_finish.tcl)
+
+VBR_RTL ?= $(sort $(wildcard $(VBR_ROOT)/rtl/*.sv))
+export VBR_RTL
+
+# A stage's sum file is rewritten only when the content of its inputs changes.
+$(FLOW_STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha1sum $(FLOW_$(shell echo $* | tr a-z A-Z)_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE synth floorplan place check-floorplan layout-image place-report
+
+# The netlist database is rebuilt with every floorplan, so that a changed SDC needs no new synthesis.
+# The scan flop swap rebuilds instances and runs before any stage binds the SDC to them.
+define netlist_database
+	cp $(VBR_ROOT)/constraints/vbr_engine.flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	VBR_SWAP_DB=$(FLOW_RESULTS)/1_synth.odb openroad -no_init -no_splash -exit \
+		-log $(FLOW_LOGS)/1_3_scan_swap.log $(FLOW_SCRIPTS)/scan_swap.tcl
+endef
+
+synth: $(FLOW_STAMPS)/synth.done
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.sum
+	rm -f $@
+	$(ORFS) do-yosys-canonicalize do-yosys
+	$(netlist_database)
+	touch $@
+
+floorplan: $(FLOW_STAMPS)/floorplan.done
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/synth.done $(FLOW_STAMPS)/floorplan.sum
+	rm -f $@
+	$(netlist_database)
+	$(ORFS) do-floorplan
+	$(call flow_check,2_5,2_floorplan.odb)
+	touch $@
+
+place: $(FLOW_STAMPS)/place.done
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.sum
+	rm -f $@
+	$(ORFS) do-place
+	$(call flow_check,3_6,3_place.odb)
+	touch $@
+
+# Constraint, macro and supply checks on a stage's database
+define flow_check
+	for mode in flow func shift; do \
+		$(ORFS) run RUN_SCRIPT=$(VBR_ROOT)/flow/scripts/check_stage.tcl \
+			RUN_LOG_NAME_STEM=$(1)_check_$$mode VBR_CHECK_DB=$(FLOW_RESULTS)/$(2) \
+			VBR_CHECK_SDC=$(VBR_ROOT)/constraints/vbr_engine.$$mode.sdc > /dev/null; \
+		grep -q 'FLW-0930' $(FLOW_LOGS)/$(1)_check_$$mode.log || \
+			{ grep -E 'FAIL|ERROR|Error' $(FLOW_LOGS)/$(1)_check_$$mode.log; exit 1; }; \
+	done
+endef
+
+# Floorplan and scan targets on the placed design, and the check's own failing case
+FLOOR_CHECK = $(VBR_ROOT)/scripts/check_floorplan
+FLOOR_CASE  = $(VBR_ROOT)/tests/cases/floorplan_routing_m8
+check-floorplan: $(FLOW_STAMPS)/place.done
+	$(FLOOR_CHECK) $(FLOW_RESULTS)/3_place.odb
+	! $(FLOOR_CHECK) $(FLOW_RESULTS)/3_place.odb --settings $(VBR_ROOT)/flow/config.mk \
+		$(wildcard $(VBR_ROOT)/flow/settings/*.mk) $(FLOOR_CASE)/settings.mk \
+		> $(FLOW_LOGS)/check_floorplan_case.log 2>&1
+	grep -q "$$(cat $(FLOOR_CASE)/expected.txt)" $(FLOW_LOGS)/check_floorplan_case.log
+
+# Picture of the placed design
+layout-image: $(FLOW_STAMPS)/place.done
+	VBR_LAYOUT_IMAGE=$(FLOW_BUILD)/vbr_engine_placed.png VBR_LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/layout_image.tcl
+
+# Placed timing at both corners, the accumulate loop and the Vt mix
+place-report: $(FLOW_STAMPS)/place.done
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_timing.tcl RUN_LOG_NAME_STEM=3_7_timing \
+		VBR_REPORT_DB=$(FLOW_RESULTS)/3_place.odb VBR_REPORT_SDC=$(FLOW_RESULTS)/3_place.sdc \
+		> /dev/null
+	grep -A3 "^corner\|^cells" $(FLOW_LOGS)/3_7_timing.log
+
+# Later stages, on the stock scripts for now
+.PHONY: cts route final
+cts: $(FLOW_STAMPS)/cts.done
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done
+	rm -f $@
+	$(ORFS) do-cts
+	touch $@
+
+route: $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/cts.done
+	rm -f $@
+	$(ORFS) do-route
+	touch $@
+
+final: $(FLOW_STAMPS)/final.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
+	rm -f $@
+	$(ORFS) do-final
+	touch $@

@@ -1,0 +1,3 @@
+# Setup repair ahead of legalization
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
