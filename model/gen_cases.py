@@ -201,10 +201,10 @@ def reset():
     return Case("reset", plants, 8)
 
 
-def restart():
+def restart(machines):
     case = Case("restart", fleet(), 6)
     case.restart_steps = 6
-    for number in (1, 4, 6):
+    for number in (1, 4, machines - 1):
         plant = case.plants[number]
         changed = dict(plant.params)
         changed["f_fc"] *= 1.5
@@ -244,7 +244,7 @@ def midrun(machines):
     return case
 
 
-def edges():
+def edges(machines):
     plants = fleet()
 
     # the order of terms decides a saturated sum: +100, +100, -120 gives 8.0, not 80
@@ -283,18 +283,19 @@ def edges():
     plants[5] = Plant(machine=host.Machine(knee=0.5, saturation=0.9), state_edit=saturated)
     plants[6] = Plant(machine=host.Machine(knee=0.5), operating=host.Operating(voltage=1.3, power=-0.8),
                       state_edit=lambda s: s.update(psi_md=-1.4, psi_mq=-0.9))
-    plants[7].sag = {2: 0.0}
+    # terminal short circuit, on the last machine of the step
+    plants[machines - 1].sag = {2: 0.0}
     return Case("edges", plants, 5, full_tables=False)
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lanes", type=int, default=4, choices=(3, 4))
+    parser.add_argument("--lanes", type=int, default=3, choices=(3, 4))
     parser.add_argument("--out", default=None)
     args = parser.parse_args()
     out = pathlib.Path(args.out) if args.out else ROOT / "tests" / "cases"
     machines = 2 * args.lanes
-    for case in (workload(), latency(), restart(), midrun(machines), edges(), reset()):
+    for case in (workload(), latency(), restart(machines), midrun(machines), edges(machines), reset()):
         sizes = case.write(out, args.lanes)
         print(f"{case.name}: {sizes[0]} init writes, {sizes[1]} drive beats, {sizes[2]} net beats, {sizes[3]} shaft beats")
 

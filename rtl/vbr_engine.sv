@@ -1,6 +1,6 @@
 // Sweetbriar-VBR machine engine
 module vbr_engine #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic        core_clk,
   input  logic        cfg_clk,

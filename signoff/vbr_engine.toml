@@ -29,3 +29,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into chains by the flow after synthesis"
+
+# The register-port load before the traffic is left out of the power window.
+[power]
+workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
