@@ -1,0 +1,148 @@
+==============================
+Sweetbriar-VBR design review
+==============================
+
+The plan was reviewed before any design work, in three independent readings that had only the
+requirements and the plan. Each reading hunted one kind of fault through the whole design: ordinary
+operation, limits and mode changes, and budgets. A finding was kept only with a concrete failing case worked
+through the plan, and the plan was changed as the fix column says. No requirement was eased.
+
+Findings S1 and S2 came up after the plan was fixed. S1 changes the machine step and S2 the sign-off flow, so
+they are listed here with the same columns.
+
+Bench runs are named by their plusarg (``+test=...``) and run under the testbench ``tb/vbr_engine_tb.sv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - After reset the host writes a table word. Memory accesses were allowed only in the idle rows of a
+       running slot, and no slot runs before the first voltage beat or while the engine is stopped, so the
+       ack never comes. Stopping to load new parameters hangs the same way.
+     - While no slot is active the register port uses a memory in any cycle, and a slot start waits at most
+       one cycle for an access in flight. CTRL.RUN is 0 after reset.
+     - every bench run (all tables, parameters and state loaded and read back while stopped),
+       ``+test=restart``
+   * - R2
+     - high
+     - Slot m forms the next conductance of machine m+1. At the first step machine 0's conductance was never
+       formed. A stop after slot 3 leaves machine 4's conductance built from old parameters, so after an
+       update and restart machine 4 sends an old conductance with new history currents.
+     - Start and stop only at a step boundary. Every start runs a prologue slot holding the refactor chain
+       of machine 0 alone.
+     - ``+test=restart`` (stop mid-step, new parameters for several machines, restart, every beat against
+       the model)
+   * - R3
+     - medium
+     - With one conductance per machine in state, slot m-1 stores G(n+1) of machine m before slot m reads
+       G(n) to form the currents of step n.
+     - The refactor results (the six entries of the inverted matrix, the Park sine and cosine, and the rotor
+       terms known before the currents) are carried in register-file words across the slot boundary. The electrical chain reads the old
+       conductance from state first and then writes the new one over it.
+     - ``+test=workload`` (angle moves every step, so G(n) and G(n+1) differ)
+   * - R4
+     - medium
+     - A product reaches 256 while the accumulator holds 128. Terms +100, +100, -100 leave 27.99 in the
+       accumulator after saturation, and -100, +100, +100 leave 100. A three-lane schedule that reorders or
+       splits a sum gives other bits than the model.
+     - The machine step is one ordered list of operations with its preloads, term order and rounding
+       points. The model and the schedule both follow it, and the schedule only picks the lane and cycle.
+     - ``+test=edges`` (order-dependent saturation), every run compares each beat with the model,
+       ``model/check_schedule.py`` runs the rows against the model
+   * - R5
+     - medium
+     - A host write is 32 bits and a memory word 64 bits with no write mask. A window placed before the
+       engine's own state write lets the engine overwrite the host word within the slot.
+     - 64-bit writes go through STAGING. The window has at least three idle rows, all after the last state
+       write of the slot.
+     - ``+test=midrun`` (writes landing in every phase of a slot, read back and checked against the model)
+   * - R6
+     - high
+     - A core reset alone after one completed transfer clears the core half of the toggle handshake while
+       the configuration half keeps its toggles. The host then gets an ack it was not owed, or the core
+       replays the last write and restarts the engine. A configuration reset alone is the mirror case. It
+       shows only after an odd number of transfers.
+     - Each domain takes the other's reset through a synchronizer, and the handshake flops on both sides
+       clear while either reset is active. A request held across a reset is carried out after both domains
+       are out of reset.
+     - ``+test=reset_core``, ``+test=reset_cfg`` and ``+test=reset_both`` (odd and even transfer counts,
+       reset start swept over each cycle of a transfer, an access in the first cycle after the reset)
+   * - R7
+     - high
+     - ``net_in_ready`` and ``shaft_in_ready`` come from flops and stay high for one cycle after the
+       synchronized reset asserts. With valid high the network counts a transfer that the reset discards.
+     - Each ready output is its flop ANDed with the inverse of the synchronized core reset.
+     - ``+test=reset_core`` (valid held high, asserts no handshake during reset)
+   * - R8
+     - medium
+     - A synchronous reset arrives during a factorization. The reset drops the refactor unit's clock gate
+       enable, so its flops see no edge and resume from their old state. At power-up they stay unknown.
+     - The synchronized reset is ORed into every clock gate enable of its domain, and the minimum reset
+       length gives every gated flop an edge.
+     - ``+test=reset_core`` (reset at random points of a slot), gate-level bench, four-state simulation
+       with no unknown control output after reset
+   * - R9
+     - medium
+     - In shift mode ``scan_en`` holds every ICG test enable at 1 and OpenSTA passes no clock through such a
+       gate. The lanes, register file words and units behind gates would be untimed in shift and get no hold
+       repair, while sign-off times them at FF.
+     - The flow's SDC leaves ``scan_en`` free. The sign-off SDC of each mode sets it by case analysis.
+     - sign-off hold in ``shift`` at SS and FF, scan shift simulation through every chain
+   * - R10
+     - medium
+     - With three lanes, six slots of 150 cycles fill the 900-cycle step exactly, and one turnaround cycle
+       per slot gives 906.
+     - The three-lane slot is 148 cycles (888 per step), and slots start back to back.
+     - ``+test=workload`` (``FIGURE step_cycles``)
+   * - R11
+     - medium
+     - At SS the scan flop clock-to-output (78 ps) and setup (25 ps), the 5% derate and 25 to 85 ps of skew
+       between gated branches leave about 840 to 900 ps, not the 1000 ps assumed.
+     - Stages are planned at 700 ps of logic, and all stages of a lane share one clock gate.
+     - placed timing at SS with scan flops, gates, derates and uncertainty, with the accumulate loop
+       reported on its own
+   * - R12
+     - low
+     - Port budgets of 611 and 721 ps left out the setup uncertainty and the spread of port registers
+       around the mean clock arrival.
+     - Restated as 578 and 688 ps, less up to 30 ps of spread and the derate.
+     - sign-off port budgets in ``func``
+   * - R13
+     - low
+     - Four 256x64 macros with channels need 91 um, more than the 72 um notch, so the farthest table read
+       pins sit about 120 um from the crossbar, not 60. In R0 the read data pins face away from the logic.
+     - The macro row runs from the east edge to about x = 44 um, and the macros are mirrored top to bottom
+       (MX) so that the read data faces the logic.
+     - floorplan script and ``scripts/check_floorplan`` (macro orientation), placed timing of the SRAM read
+       paths
+   * - R14
+     - low
+     - A speed increment of about 1e-7 per unit per step spans only a few LSBs, so the inertia term is
+       quantized by several percent. The result is still bit-exact with the model.
+     - Speed is kept as the deviation times 16 and the angle in turns, increments are formed with 13 more
+       fraction bits, and the model's accuracy against double precision is stated.
+     - ``model/accuracy.py``, the model against the double-precision integration
+   * - S1
+     - high
+     - Write-back rounding stops slow integrators short of equilibrium. An 8 s field time constant raised
+       by 2% gives a first-step increment of 2.5e-9, which is 0.34 LSB, so round-to-nearest returns the old
+       flux every step. Speed near balance behaves the same.
+     - Each integrator keeps its rounding remainder in a state word and adds it back as a term of the next
+       step's accumulation.
+     - ``model/accuracy.py``, slow-integrator run of 100,000 steps against double precision, and its
+       failure with ``--no-remainder``
+   * - S2
+     - medium
+     - In shift mode ``scan_en`` = 1 holds every ICG test enable, so OpenSTA passes no clock edge through
+       the gates and the scan hops behind them are not timed at sign-off. The flow repairs hold with
+       ``scan_en`` free, but nothing checks those paths again after routing.
+     - A project script times shift on the final netlist with parasitics and ``scan_en`` free, setup and
+       hold at SS and FF, and fails on any violation or unclocked scan flop.
+     - the shift timing script on the routed design, not yet run
