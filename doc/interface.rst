@@ -367,7 +367,8 @@ order is free, either outcome can happen and the testbench must accept both.
      - Takes effect word by word from its window, as above. Sine tables A and B are separate memories, so
        they differ between the two writes of a changed point. Tables are best changed while stopped.
    * - Memory access in the cycle before a slot or prologue would start
-     - The access is made and the start moves one cycle later. Only one access can be in flight.
+     - The access is made in its grant cycle and the slot starts as planned, because an access uses the
+       memory only in that cycle and row 0 follows it. Only one access can be in flight.
    * - Two writes to STAGING (address 0x0003 or any low half) before a high-half write
      - The last one wins. STAGING is shared by all memories.
    * - High-half write without a preceding low-half write

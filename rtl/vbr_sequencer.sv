@@ -94,15 +94,16 @@ module vbr_sequencer
   assign suppress = start_prologue | (continuing & prologue);
   assign following_machine = (machine == LAST_MACHINE) ? 3'd0 : machine + 3'd1;
 
-  // Schedule table, read through a one-hot row pointer so that each row field is a plain OR of pointer bits
-  function automatic row_t schedule_row(input int index);
+  // Schedule table. The row pointer is one-hot, so each row field is a plain OR of pointer bits and the
+  // lookup fits in one cycle.
+  function automatic row_t schedule_row(input logic [7:0] index);
     if (LANES == 4) begin
-      return row_l4(8'(index));
+      return row_l4(index);
     end
-    return row_l3(8'(index));
+    return row_l3(index);
   endfunction
 
-  assign first_row = schedule_row(0);
+  assign first_row = schedule_row(8'd0);
 
   always_comb begin
     table_row = first_row;
@@ -110,7 +111,7 @@ module vbr_sequencer
       table_row = '0;
       for (int r = 1; r < SLOT_CYCLES; r++) begin
         if (pointer[r]) begin
-          table_row = table_row | schedule_row(r);
+          table_row = table_row | schedule_row(8'(r));
         end
       end
     end
