@@ -25,3 +25,11 @@ early: $(FLOW_STAMPS)/place.done
 
 # Continuous integration: the RTL checks, then the flow through placement
 ci: bench mutants place check-floorplan early
+
+# Shift timing with scan_en free (design review S2); SHIFT_DB and SHIFT_SPEF select the database
+SHIFT_DB   ?= $(FLOW_RESULTS)/3_place.odb
+SHIFT_SPEF ?=
+.PHONY: shift-timing
+shift-timing:
+	$(ORFS) run RUN_SCRIPT=$(VBR_ROOT)/flow/scripts/check_shift_timing.tcl RUN_LOG_NAME_STEM=shift_timing \
+		VBR_CHECK_DB=$(SHIFT_DB) VBR_CHECK_SPEF='$(SHIFT_SPEF)'

@@ -26,7 +26,7 @@ FLOW_FLOORPLAN_INPUTS = $(VBR_ROOT)/flow/settings/floorplan.mk \
                         $(addprefix $(FLOW_SCRIPTS)/,scan_swap.tcl pins.tcl macros.tcl \
                           tapcell.tcl pdn.tcl check_stage.tcl)
 FLOW_PLACE_INPUTS     = $(VBR_ROOT)/flow/settings/placement.mk \
-                        $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl place_finish.tcl)
+                        $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl place_repair.tcl place_finish.tcl)
 
 VBR_RTL ?= $(sort $(wildcard $(VBR_ROOT)/rtl/*.sv))
 export VBR_RTL

@@ -35,3 +35,35 @@ reason = "scan flops are swapped in and stitched into chains by the flow after s
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# Functional ports in the shift mode keep the functional budgets
+[[timing.port]]
+name = "net_*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "shaft_*"
+modes = ["shift"]
+input_ns = [0.0, 0.39]
+output_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Scan ports, against the clock of their chain
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -6,10 +6,9 @@ gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Layers/*" visible true
-  gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Shape Types/*" visible true
-  gui::set_display_controls "Misc/Instances/Blockages" visible true
+  gui::set_display_controls "Misc/Detailed view" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -resolution 0.3 $::env(VBR_LAYOUT_IMAGE)
+  save_image -resolution 0.4 $::env(VBR_LAYOUT_IMAGE)
 } false

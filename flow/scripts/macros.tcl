@@ -51,8 +51,8 @@ foreach inst $ordered {
   $inst setPlacementStatus FIRM
   set placed_west [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
 
-  # Pin channel, kept free of logic for buffers and hold repair. The blockage is released after
-  # detailed placement.
+  # Pin channel, kept free of logic for buffers and hold repair. Repair releases the blockage
+  # ahead of legalization, and logic that legalization moves into the channel is taken out again.
   set channel_box [list [expr {$placed_west - $channel}] $core_bottom $placed_west \
     [expr {$core_bottom + $height}]]
   set blockage [odb::dbBlockage_create $block \

@@ -24,10 +24,17 @@ proc path_summary {path_end} {
       lappend cells $inst
     }
   }
+  set pins [$path pins]
   set end [get_full_name [$path_end pin]]
-  set start [get_full_name [lindex [$path pins] end]]
-  if {$start eq $end} {
-    set start [get_full_name [lindex [$path pins] 0]]
+  if {[get_full_name [lindex $pins 0]] eq $end} {
+    set pins [lreverse $pins]
+  }
+  # A register path starts at the last clock pin of its clock network, not at the clock source.
+  set start [get_full_name [lindex $pins 0]]
+  foreach pin $pins {
+    if {[regexp {/(CLK|clk)$} [get_full_name $pin]]} {
+      set start [get_full_name $pin]
+    }
   }
   return "slack [format %.1f [expr {[$path_end slack] * 1e12}]] ps, [expr {[llength $cells] - 1}] cells: $start -> $end"
 }
@@ -39,19 +46,27 @@ foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_cou
 }
 
 puts "\nAccumulate loop of each lane"
-set accumulators [get_cells -quiet {g_lane*u_lane.acc*}]
-if {[llength $accumulators] == 0} {
-  puts "  no accumulator registers (g_lane*u_lane.acc*) in this netlist"
-} else {
-  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 8 \
-                      -endpoint_path_count 1 -sort_by_slack -from $accumulators -to $accumulators] {
-    puts "  [path_summary $path_end]"
+set loops 0
+foreach lane {0 1 2 3} {
+  set accumulators [get_cells -quiet "g_lane?$lane?.u_lane.accumulator*"]
+  if {[llength $accumulators] == 0} {
+    continue
   }
+  incr loops
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1 \
+                      -sort_by_slack -from $accumulators -to $accumulators] {
+    puts "  lane $lane: [path_summary $path_end]"
+  }
+}
+if {$loops == 0} {
+  puts "  no accumulator registers (g_lane*.u_lane.accumulator*) in this netlist"
+} else {
+  set accumulators [get_cells {g_lane*.u_lane.accumulator*}]
   report_checks -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew} \
     -from $accumulators -to $accumulators
 }
 
-puts "\nWorst setup path in full"
+puts "\nWorst setup path of each group in full"
 report_checks -path_delay max -corner slow -format full_clock_expanded -fields {fanout cap slew}
 
 puts "\nWorst hold path in full"

@@ -1,9 +1,9 @@
 # Floorplan
 # L-shaped die: a 3:2 box with the north-east corner notched (0.4 of the width by 0.35 of the height).
-# Cells and macros with scan flops come to about 10,850 um2, which fills this core (20,120 um2)
+# Cells and macros with scan flops come to about 9,790 um2, which fills this core (18,080 um2)
 # to 54%.
-export DIE_AREA  = 0 0  193.59 0  193.59 83.97  116.154 83.97  116.154 129.06  0 129.06
-export CORE_AREA = 2.16 2.16  191.43 2.16  191.43 81.81  113.994 81.81  113.994 126.9  2.16 126.9
+export DIE_AREA  = 0 0  183.87 0  183.87 79.65  110.322 79.65  110.322 122.58  0 122.58
+export CORE_AREA = 2.16 2.16  181.71 2.16  181.71 77.49  108.162 77.49  108.162 120.42  2.16 120.42
 
 export FOOTPRINT_TCL       = $(VBR_FLOW)/scripts/pins.tcl
 export MACRO_PLACEMENT_TCL = $(VBR_FLOW)/scripts/macros.tcl
