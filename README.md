@@ -49,7 +49,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs the testbench, coverage-free mutation check and the flow through placement, then the floorplan
+It runs the testbench, the mutation check and the flow through placement, then the floorplan
 check (and its failing case) and `signoff run --early` on the placed database. Other targets: `make synth`,
 `make floorplan`, `make place` (each saves its database under `build/flow`), `make place-report`,
 `make layout-image`, `make shift-timing`, `make bench`, `make mutants`, `make coverage`.
