@@ -817,11 +817,11 @@ The outline is an L: a 3:2 rectangle of width W and height H with the north-east
 0.35 H for the shaft model. The L covers 0.86 W H. With W = 1.5 H and 18,000 um2 this gives H = 118 um and
 W = 177 um, rounded to a bounding box of 180 x 120 um with a 72 x 42 um notch.
 
-The first synthesis of the full design, with four lanes (section Lane count), comes to 10,845 um2 of cells
-and macros with scan flops. At 53.9% that is a core of 20,118 um2, which gives a die of 193.6 x 129.1 um with
-a 77.4 x 45.1 um notch and a 2.16 um margin to the core. The notch edges are snapped to the row grid. The
-outline is derived the same way from the three-lane synthesis, fixed at RTL freeze, and never grows after
-that.
+The synthesis of the three-lane design (section Lane count) comes to 9,790 um2 of cells and macros with
+scan flops. At 54% that is an L-shaped core of 18,076 um2, which gives a die of 183.87 x 122.58 um with a
+73.55 x 42.93 um notch (inner corner at x = 110.32 um, y = 79.65 um) and a 2.16 um margin to the core. The
+notch edges are snapped to the row grid. The placed design fills 55% of the L (run 5). The outline is fixed
+at RTL freeze and never grows after that.
 
 The die is given to ``initialize_floorplan`` as a polygon. If a later stage can't handle it, the die is the
 bounding box with the notch blocked for placement and on every routing layer.
@@ -849,7 +849,7 @@ Order     Memory                Macro, distance from the east      Height (um)
 ========  ====================  =================================  =============
 
 The four 256x64 macros with their channels need 91 um, more than the width of the notch, so the row reaches
-136.3 um from the east edge, about x = 44 um in the plan's outline and x = 55 um in the outline of the four-lane synthesis. The
+136.3 um from the east edge, to x = 45.4 um in the three-lane outline. The
 register file, crossbar and lanes sit above the west half of the row, south-west of the notch's inner corner.
 The farthest table's read pins are then about 120 um from the crossbar, which the capture register beside the
 crossbar absorbs. The sequencer and refactor unit lie west of them and the network port logic along the west
@@ -859,9 +859,9 @@ logic on the south edge west of the macros.
 Pins
 ----
 
-Pins follow the data and alternate between two layers on each edge. The table gives the outline of the
-four-lane synthesis, with the pins kept 3 to 4 um away from the corners. A smaller outline for three lanes
-shortens each edge by a few percent and leaves far more tracks than pins.
+Pins follow the data and alternate between two layers on each edge. The table gives the edge lengths of
+the four-lane outline, with the pins kept 3 to 4 um away from the corners. The three-lane outline is about 5%
+smaller in each direction, which still leaves far more tracks than pins.
 
 ==========================================  ==========  ======  ===========  =======
 Edge                                        Layers      Pins    Length (um)  Tracks
@@ -910,8 +910,8 @@ Lane count
 
 The plan carries four lanes and accepts three once trial synthesis gives the area. The design uses three.
 
-With four lanes the first synthesis of the full design came to 53,263 cells, and placement reached about
-55,800 instances before the clock tree, hold repair and scan growth. Those stages typically add 10 to 20%,
+With four lanes the first synthesis of the full design came to 53,263 cells, and placement gave 52,519
+standard cells (run 2b) before the clock tree, hold repair and routing. Those stages typically add 10 to 20%,
 which would leave the final database well above the 50,000 cells planned. Three lanes remove one lane (about
 5,000 cells) and a quarter of the crossbar (about 5,500), which puts synthesis near 44,000 to 46,000 cells
 and the final database nearest the plan. Three lanes still carry two machines per lane, in 888 cycles per
@@ -936,9 +936,10 @@ The schedule table itself is about 6,500 cells of the total. By module the cross
 selects 21 destinations of 32 bits each from 40 sources as a one-hot AND-OR, and unit syntheses map it to
 14,300 to 20,000 cells against 6,000 planned, while the units behind it came in well under their estimates.
 
-**Pending: the flow's synthesis with three lanes (run name, total cells, flops, cell area) and the outline
-derived from it as in section Area, which replaces the four-lane outline in sections Area, Placement and
-Pins.**
+The same synthesis with three lanes (run 3 of the run table, repeated as run 5) gives 45,178 cells, 5,167
+flops and 9,410 um2 of cells and macros, and placement on the derived outline gives 44,325 cells with an
+SLVT share of 6.9% (run 5). The clock tree, hold repair and routing typically add 10 to 20%, which brings
+the final database near the 50,000 cells of the plan.
 
 
 Verification
