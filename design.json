@@ -70,7 +70,8 @@
       "+test=reset_core +seed=21",
       "+test=reset_cfg +seed=22",
       "+test=reset_both +seed=23",
-      "+test=reset_core +seed=24"
+      "+test=reset_core +seed=24",
+      "+test=queues +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

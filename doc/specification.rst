@@ -991,13 +991,16 @@ Run                                   Checks
 ``+test=reset_core``                  core reset alone in mid-traffic, twice with different seeds
 ``+test=reset_cfg``                   configuration reset alone in mid-traffic
 ``+test=reset_both``                  both resets together
+``+test=queues``                      one output stream held off for several slots at a time, so its
+                                      queue fills exactly, and short network stalls that drain the
+                                      network queue through its pointer wrap
 ====================================  ==================================================================
 
 The reset runs use the minimum reset length from a random point of a run, sweep the reset start over every
 cycle of a register-port transfer, come after odd and even numbers of transfers, and make an access in the
 first cycle after the reset. After a core reset they reload the case and compare every beat again.
 
-All eleven runs pass on the RTL. Each run fails on a flipped bit in an expected file or a short drive file,
+All twelve runs pass on the RTL. Each run fails on a flipped bit in an expected file or a short drive file,
 and the reset runs fail on copies of the RTL without the ready gating (R7) or without the cross-domain
 handshake clear (R6).
 
