@@ -28,7 +28,7 @@ sign-off run are the next work. Figures come from RTL commit a1f98f9 and flow co
 | Starting utilization | 54% | 55% of the L-shaped core | run 5 |
 | Signal layers | M1 to M7, M8 and M9 for power | set in the flow, not yet routed | |
 | Static IR drop | within 3% per rail | not run | |
-| Bench, coverage, mutants | pass | pass (coverage 90% bars met, mutants with survivors listed in tb/pending) | `make bench`, `make mutants` |
+| Bench, coverage, mutants | pass | pass (coverage bars met; mutants 29 of 30 and 18 of 20 caught, survivors in runs/mutants.rst) | `make bench`, `make mutants` |
 | Sign-off | SIGNOFF PASS | not run: no routed database yet | |
 
 ## Closed and open
@@ -41,7 +41,7 @@ M9 mesh, scan flop swap and eight stitched chains.
 Open: the clock trees, timing and hold repair after them, routing, GDS and the whole sign-off run in both
 modes; the shift-timing check with `scan_en` free on the routed netlist (it runs on the placed database and
 fails there on hold before the tree); the scan flush and four-state simulations. Open items of the
-sign-off command stand in `signoff/pending` and `tb/pending`.
+sign-off command stand in `signoff/pending`.
 
 ## Building and testing
 
