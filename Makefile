@@ -33,3 +33,8 @@ SHIFT_SPEF ?=
 shift-timing:
 	$(ORFS) run RUN_SCRIPT=$(VBR_ROOT)/flow/scripts/check_shift_timing.tcl RUN_LOG_NAME_STEM=shift_timing \
 		VBR_CHECK_DB=$(SHIFT_DB) VBR_CHECK_SPEF='$(SHIFT_SPEF)'
+
+# Four-state RTL simulation: no control output unknown after reset
+.PHONY: four-state
+four-state:
+	scripts/four_state_sim
