@@ -40,7 +40,8 @@ M9 mesh, scan flop swap and eight stitched chains.
 
 Open: the clock trees, timing and hold repair after them, routing, GDS and the whole sign-off run in both
 modes; the shift-timing check with `scan_en` free on the routed netlist (it runs on the placed database and
-fails there on hold before the tree); the scan flush and four-state simulations. Open items of the
+fails there on hold before the tree); the scan flush simulation. The four-state simulation of the RTL
+(`make four-state`) passes. Open items of the
 sign-off command stand in `signoff/pending`.
 
 ## Building and testing
@@ -52,7 +53,7 @@ The test command, which `.ci/run` calls:
 It runs the testbench, the mutation check and the flow through placement, then the floorplan
 check (and its failing case) and `signoff run --early` on the placed database. Other targets: `make synth`,
 `make floorplan`, `make place` (each saves its database under `build/flow`), `make place-report`,
-`make layout-image`, `make shift-timing`, `make bench`, `make mutants`, `make coverage`.
+`make layout-image`, `make shift-timing`, `make four-state`, `make bench`, `make mutants`, `make coverage`.
 
 Required tools, all installed on the build machine: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS counts), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, Icarus
