@@ -24,3 +24,6 @@ export MAX_ROUTING_LAYER = M7
 include $(VBR_FLOW)/settings/synthesis.mk
 include $(VBR_FLOW)/settings/floorplan.mk
 include $(VBR_FLOW)/settings/placement.mk
+include $(VBR_FLOW)/settings/cts.mk
+include $(VBR_FLOW)/settings/route.mk
+include $(VBR_FLOW)/settings/final.mk

@@ -27,6 +27,10 @@ FLOW_FLOORPLAN_INPUTS = $(VBR_ROOT)/flow/settings/floorplan.mk \
                           tapcell.tcl pdn.tcl check_stage.tcl)
 FLOW_PLACE_INPUTS     = $(VBR_ROOT)/flow/settings/placement.mk \
                         $(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl place_repair.tcl place_finish.tcl)
+FLOW_CTS_INPUTS       = $(VBR_ROOT)/flow/settings/cts.mk \
+                        $(addprefix $(FLOW_SCRIPTS)/,cts_plan.tcl cts_finish.tcl)
+FLOW_ROUTE_INPUTS     = $(VBR_ROOT)/flow/settings/route.mk $(FLOW_SCRIPTS)/route_plan.tcl
+FLOW_FINAL_INPUTS     = $(VBR_ROOT)/flow/settings/final.mk $(FLOW_SCRIPTS)/final_rc.tcl
 
 VBR_RTL ?= $(sort $(wildcard $(VBR_ROOT)/rtl/*.sv))
 export VBR_RTL
@@ -103,22 +107,28 @@ place-report: $(FLOW_STAMPS)/place.done
 		> /dev/null
 	grep -A3 "^corner\|^cells" $(FLOW_LOGS)/3_7_timing.log
 
-# Later stages, on the stock scripts for now
-.PHONY: cts route final
+# Clock trees and repair, routing, fill and the final database with its GDS
+.PHONY: cts grt route final
 cts: $(FLOW_STAMPS)/cts.done
-$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.sum
 	rm -f $@
 	$(ORFS) do-cts
 	touch $@
 
-route: $(FLOW_STAMPS)/route.done
-$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/cts.done
+grt: $(FLOW_STAMPS)/grt.done
+$(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/route.sum
 	rm -f $@
-	$(ORFS) do-route
+	$(ORFS) do-5_1_grt
+	touch $@
+
+route: $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/grt.done
+	rm -f $@
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 final: $(FLOW_STAMPS)/final.done
-$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/route.done $(FLOW_STAMPS)/final.sum
 	rm -f $@
-	$(ORFS) do-final
+	$(ORFS) do-final do-gds
 	touch $@
