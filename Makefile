@@ -38,3 +38,15 @@ shift-timing:
 .PHONY: four-state
 four-state:
 	scripts/four_state_sim
+
+# Scan shift flush of the final netlist, and the flush's own failing cases
+FLUSH_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+FLUSH_LOGS     = build/flush
+.PHONY: scan-flush
+scan-flush:
+	mkdir -p $(FLUSH_LOGS)
+	scripts/scan_flush $(FLUSH_NETLIST)
+	! scripts/scan_flush $(FLUSH_NETLIST) --case tests/cases/scan_flush_cut > $(FLUSH_LOGS)/case_cut.log 2>&1
+	grep -qF -f tests/cases/scan_flush_cut/expected.txt $(FLUSH_LOGS)/case_cut.log
+	! scripts/scan_flush $(FLUSH_NETLIST) --case tests/cases/scan_flush_enable > $(FLUSH_LOGS)/case_enable.log 2>&1
+	grep -qF -f tests/cases/scan_flush_enable/expected.txt $(FLUSH_LOGS)/case_enable.log
