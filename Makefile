@@ -23,8 +23,8 @@ coverage:
 early: $(FLOW_STAMPS)/place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
-# Continuous integration: the RTL checks, then the flow through placement
-ci: bench mutants place check-floorplan early
+# Continuous integration: the RTL checks with coverage, then the flow through placement
+ci: bench mutants coverage place check-floorplan early
 
 # Shift timing with scan_en free (design review S2); SHIFT_DB and SHIFT_SPEF select the database
 SHIFT_DB   ?= $(FLOW_RESULTS)/3_place.odb
