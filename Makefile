@@ -50,3 +50,16 @@ scan-flush:
 	grep -qF -f tests/cases/scan_flush_cut/expected.txt $(FLUSH_LOGS)/case_cut.log
 	! scripts/scan_flush $(FLUSH_NETLIST) --case tests/cases/scan_flush_enable > $(FLUSH_LOGS)/case_enable.log 2>&1
 	grep -qF -f tests/cases/scan_flush_enable/expected.txt $(FLUSH_LOGS)/case_enable.log
+
+# Targets that sign-off does not measure; FIGURES_DB and FIGURES_SPEF select the database
+FIGURES_DB   ?= $(FLOW_RESULTS)/6_final.odb
+FIGURES_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+FIGURES_CASE  = $(VBR_ROOT)/tests/cases/figures_slvt_share
+.PHONY: figures
+figures:
+	rm -f $(FLOW_LOGS)/figures.log
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_figures.tcl RUN_LOG_NAME_STEM=figures \
+		VBR_FIGURES_DB=$(FIGURES_DB) VBR_FIGURES_SPEF='$(FIGURES_SPEF)' > /dev/null
+	$(VBR_ROOT)/scripts/check_figures $(FLOW_LOGS)/figures.log --database $(FIGURES_DB)
+	! $(VBR_ROOT)/scripts/check_figures $(FIGURES_CASE)/report.txt > $(FLOW_LOGS)/check_figures_case.log
+	grep -q "$$(cat $(FIGURES_CASE)/expected.txt)" $(FLOW_LOGS)/check_figures_case.log

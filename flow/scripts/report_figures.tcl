@@ -1,0 +1,320 @@
+# Targets of vbr_engine that sign-off does not measure, judged by scripts/check_figures
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set database $::env(VBR_FIGURES_DB)
+read_db $database
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lines [list "figures $database"]
+
+# One key line: value, limit and verdict. A figure that could not be measured is "none" and fails.
+proc figure {key value limit pass} {
+  global lines
+  if {[string match none* $value]} {
+    set pass 0
+  }
+  lappend lines "$key $value $limit [expr {$pass ? {PASS} : {FAIL}}]"
+}
+
+proc detail {text} {
+  global lines
+  lappend lines "  $text"
+}
+
+# Parasitics
+proc load_parasitics {} {
+  global spef parasitics
+  if {$spef ne ""} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+    set parasitics "read from $spef at every corner"
+  } elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    set parasitics "estimated from global routing"
+  } else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  }
+}
+set spef [expr {[info exists ::env(VBR_FIGURES_SPEF)] ? [string trim $::env(VBR_FIGURES_SPEF)] : ""}]
+source $::env(PLATFORM_DIR)/setRC.tcl
+load_parasitics
+
+# Clock tree present
+# Before the tree, a clock port drives register clock pins and clock gates directly. The clocks then
+# stay ideal, as in the flow, and every clock figure fails.
+set tree_built 1
+foreach clock {core_clk cfg_clk} {
+  set buffers 0
+  set sinks 0
+  foreach iterm [[[$block findBTerm $clock] getNet] getITerms] {
+    if {[regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      incr buffers
+    } else {
+      incr sinks
+    }
+  }
+  if {$buffers == 0 || $sinks > 0} {
+    set tree_built 0
+  }
+  detail "$clock port drives $buffers tree buffers and $sinks other pins"
+}
+
+# Functional constraints
+# The parasitics are loaded again because OpenSTA times the SDC's port loads wrongly until they are.
+set ::clock_tree_built $tree_built
+source $::env(VBR_ROOT)/constraints/vbr_engine.func.sdc
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
+load_parasitics
+detail "parasitics $parasitics"
+if {$spef ne ""} {
+  set unannotated "not reported"
+  with_output_to_variable annotation { report_parasitic_annotation }
+  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+  detail "drivers without parasitics in the SPEF: $unannotated"
+}
+detail "clocks [expr {$tree_built ? {propagated through the tree} : {ideal, no clock tree in this database}}]"
+
+# Standard cells by threshold voltage
+# Taps, fill, decap, end caps and antenna diodes are physical only and are not counted, by LEF
+# class (CORE WELLTAP, CORE SPACER, CORE ANTENNACELL, ENDCAP).
+set counts [dict create SL 0 L 0 R 0 other 0]
+set physical 0
+set unplaced 0
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set type [$master getType]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {$type ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {$type in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match ENDCAP* $type]} {
+    incr physical
+    continue
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+    continue
+  }
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> vt]} {
+    dict incr counts $vt
+  } else {
+    dict incr counts other
+  }
+}
+set cells [tcl::mathop::+ {*}[dict values $counts]]
+
+set slvt [dict get $counts SL]
+set share [expr {100.0 * $slvt / max($cells, 1)}]
+figure slvt_share [expr {$cells > 0 ? [format %.1f%% $share] : "none"}] <=25% [expr {$share <= 25.0}]
+detail "SLVT $slvt, LVT [dict get $counts L], RVT [dict get $counts R], other [dict get $counts other]\
+ of $cells placed standard cells"
+detail "not counted: $physical physical-only cells (taps, fill, decap, diodes) and $unplaced unplaced cells"
+
+figure cell_count $cells 40000..60000 [expr {$cells >= 40000 && $cells <= 60000}]
+detail "[format %+.1f [expr {100.0 * ($cells - 50000) / 50000}]]% against the planned 50000"
+
+# Utilization of the L-shaped core
+set core_points $::env(CORE_AREA)
+set twice_area 0.0
+set count [expr {[llength $core_points] / 2}]
+for {set index 0} {$index < $count} {incr index} {
+  set next [expr {($index + 1) % $count}]
+  lassign [lrange $core_points [expr {2 * $index}] [expr {2 * $index + 1}]] x1 y1
+  lassign [lrange $core_points [expr {2 * $next}] [expr {2 * $next + 1}]] x2 y2
+  set twice_area [expr {$twice_area + $x1 * $y2 - $x2 * $y1}]
+}
+set core_area [expr {abs($twice_area) / 2.0}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+figure utilization [format %.1f%% $utilization] <=75% [expr {$utilization <= 75.0}]
+detail "cells and taps [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core polygon\
+ [format %.0f $core_area] um2 (fill and decap are free space)"
+
+# Clock insertion delay at register clock pins
+# The insertion delay of a pin is the midpoint of its early and late arrival of the rising clock edge,
+# which takes out the symmetric 5% derate. Clocks that reach a pin inverted are left out.
+sta::find_timing
+proc insertion_delays {pins} {
+  set found {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+      set paths [$vertex path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \^\S+ (\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> corner clock]} {
+          dict lappend times [list $clock $corner] [$path arrival]
+        }
+      }
+      $paths finish
+    }
+    dict for {key values} $times {
+      set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 * 1e12}]
+      dict lappend found $key $middle
+    }
+  }
+  return $found
+}
+
+set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+set gate_pins [get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams [get_cells [$inst getName]]
+  }
+}
+set sram_pins [get_pins -quiet -of_objects $srams -filter "lib_pin_name == clk"]
+set register_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell_name [get_property [$pin instance] ref_name]
+  if {![string match ICG* $cell_name] && ![string match fakeram* $cell_name]} {
+    lappend register_pins $pin
+  }
+}
+
+set register_delays [insertion_delays $register_pins]
+set gate_delays [insertion_delays $gate_pins]
+set sram_delays [insertion_delays $sram_pins]
+
+set clock_rows [dict create]
+set clock_apart [dict create]
+set worst_skew 0.0
+set worst_insertion 0.0
+set measured 0
+foreach clock {core_clk cfg_clk} {
+  foreach corner $::env(CORNERS) {
+    set key [list $clock $corner]
+    if {![dict exists $register_delays $key]} {
+      dict set clock_rows $key "$clock $corner: no register clock pin reached"
+      set measured -1
+      continue
+    }
+    set values [dict get $register_delays $key]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set skew [expr {$high - $low}]
+    set worst_skew [expr {max($worst_skew, $skew)}]
+    if {$corner eq "slow"} {
+      set worst_insertion [expr {max($worst_insertion, $mean)}]
+    }
+    if {$measured == 0} {
+      set measured 1
+    }
+    dict set clock_rows $key [format "%s %s: %d registers, insertion %.1f/%.1f/%.1f ps (min/mean/max), skew %.1f ps" \
+      $clock $corner [llength $values] $low $mean $high $skew]
+    foreach {label delays} [list "clock gates" $gate_delays SRAMs $sram_delays] {
+      if {[dict exists $delays $key]} {
+        set values [dict get $delays $key]
+        dict lappend clock_apart $key [format "%s %s %s: %d, insertion %.1f/%.1f/%.1f ps" $clock $corner $label \
+          [llength $values] [tcl::mathfunc::min {*}$values] \
+          [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+      }
+    }
+  }
+}
+set clocks_measured [expr {$tree_built && $measured == 1}]
+
+figure clock_skew [expr {$clocks_measured ? [format %.1fps $worst_skew] : "none"}] <=85ps \
+  [expr {$tree_built && $worst_skew <= 85.0}]
+if {!$tree_built} {
+  set clock_rows [dict create ideal "clocks are ideal before the tree"]
+}
+foreach key [dict keys $clock_rows] {
+  detail [dict get $clock_rows $key]
+  if {[dict exists $clock_apart $key]} {
+    foreach row [dict get $clock_apart $key] {
+      detail $row
+    }
+  }
+}
+
+figure clock_insertion [expr {$clocks_measured ? [format %.1fps $worst_insertion] : "none"}] <=400ps \
+  [expr {$tree_built && $worst_insertion <= 400.0}]
+detail [expr {$tree_built ? "largest mean insertion delay of a clock at the slow corner" : "clocks are ideal before the tree"}]
+
+# Accumulate loop of each lane at the slow corner
+# Every accumulator flop must end a constrained path from its own lane's accumulators, so a false path
+# would show as a missing endpoint. OpenSTA lists a multicycle or path delay in the path's tag.
+set accumulators [get_cells -quiet {g_lane*.u_lane.accumulator*}]
+set lanes [lsort -unique [lmap cell $accumulators {regsub {\.u_lane\..*} [get_full_name $cell] {}}]]
+set loop_slack none
+set loop_rows {}
+if {!$tree_built} {
+  lappend loop_rows "clocks are ideal before the tree, so this slack is not judged"
+}
+set exceptions 0
+foreach lane $lanes {
+  set lane_cells [get_cells "[string map {[ ? ] ?} $lane].u_lane.accumulator*"]
+  set data_pins [get_pins -of_objects $lane_cells -filter "lib_pin_name == D"]
+  set ends [find_timing_paths -path_delay max -corner slow -from $lane_cells -to $data_pins \
+    -group_path_count [llength $data_pins] -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack]
+  set plain 0
+  foreach path_end $ends {
+    set tag [[$path_end path] tag]
+    if {[$path_end is_check] && [$path_end check_role] eq "setup" && ![$path_end is_path_delay]
+        && [get_name [$path_end target_clk]] eq "core_clk"
+        && [regexp {^\S+ slow \S+ core_clk \^} $tag]
+        && ![regexp {\m(False|FalsePath|Multicycle|PathDelay|Loop)\M} $tag]} {
+      incr plain
+    }
+  }
+  if {[llength $ends] == 0} {
+    lappend loop_rows "$lane: no timed path between the accumulators"
+    incr exceptions
+    continue
+  }
+  set worst [lindex $ends 0]
+  set slack [expr {[$worst slack] * 1e12}]
+  set loop_slack [expr {$loop_slack eq "none" ? $slack : min($loop_slack, $slack)}]
+  set start [get_full_name [[[$worst path] start_path] pin]]
+  lappend loop_rows [format "%s: %d of %d flops end a plain single-cycle core_clk setup check, worst %.1f ps (%s -> %s)" \
+    $lane $plain [llength $data_pins] $slack $start [get_full_name [$worst pin]]]
+  if {$plain != [llength $data_pins] || [llength $ends] != [llength $data_pins]} {
+    incr exceptions
+  }
+}
+if {[llength $lanes] == 0} {
+  lappend loop_rows "no accumulator flops (g_lane*.u_lane.accumulator*) in this netlist"
+}
+
+# Exceptions in the constraints as read that name an accumulator
+close [file tempfile sdc_copy figures.sdc]
+write_sdc -no_timestamp $sdc_copy
+set channel [open $sdc_copy]
+set text [string map [list "\\\n" " "] [read $channel]]
+close $channel
+file delete $sdc_copy
+set named 0
+set total 0
+foreach command [split $text "\n"] {
+  if {[regexp {^\s*set_(false_path|multicycle_path|max_delay|min_delay)\M} $command]} {
+    incr total
+    if {[string match *accumulator* $command]} {
+      incr named
+    }
+  }
+}
+lappend loop_rows "$named of $total timing exceptions in the constraints name an accumulator flop"
+set exceptions [expr {$exceptions + $named}]
+
+figure accumulate_loop [expr {$loop_slack eq "none" ? "none" : [format %.1fps $loop_slack]}] >=0ps \
+  [expr {$tree_built && $exceptions == 0 && $loop_slack ne "none" && $loop_slack >= 0}]
+foreach row $loop_rows {
+  detail $row
+}
+
+lappend lines "end of figures"
+puts [join $lines "\n"]
