@@ -22,9 +22,10 @@ if {[info exists ::env(VBR_CHECK_SPEF)] && $::env(VBR_CHECK_SPEF) ne ""} {
   set parasitics "estimated from placement"
 }
 
+set clocks_built [expr {[info exists ::env(VBR_CHECK_PROPAGATED)] && $::env(VBR_CHECK_PROPAGATED)}]
+set ::clock_tree_built $clocks_built
 read_sdc $::env(VBR_ROOT)/constraints/vbr_engine.shift.sdc
 unset_case_analysis [get_ports scan_en]
-set clocks_built [expr {[info exists ::env(VBR_CHECK_PROPAGATED)] && $::env(VBR_CHECK_PROPAGATED)}]
 if {$clocks_built} {
   set_propagated_clock [all_clocks]
 }

@@ -82,12 +82,16 @@ foreach pin [all_registers -clock_pins -clock core_clk] {
 }
 set register_mean [expr {$total / $count}]
 
-# Each SRAM clock pin gets a buffer of its own beside it, fed from the inner tree net whose arrival,
-# with the buffer and the wire, comes closest to 30 ps before the register mean. The SRAM then
-# launches its read data a little early, which the read paths into the saturation and sine logic need,
-# and its pin slew stays that of a short net.
+# Each SRAM clock pin gets a buffer of its own, placed at the nearest cell of an inner tree net and
+# driving the long wire down to the macro, so that the tree nets carry no extra load. The net is the
+# one whose arrival, with the buffer and the wire, comes closest to 30 ps before the register mean,
+# with each micron of new wire counted as a picosecond off, since wire delay does not scale with the
+# corner as the cells do.
+# The SRAM then launches its read data a little early, which the read paths into the saturation and
+# sine logic need.
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set buffer_delay 35.0
+set wire_delay 0.6
 set target [expr {$register_mean - 30.0}]
 set index 0
 foreach name $::vbr_sram_clock_pins {
@@ -98,15 +102,24 @@ foreach name $::vbr_sram_clock_pins {
   set best_score 0
   foreach candidate $inner {
     lassign $candidate net driver
-    set box [$driver getBBox]
-    set distance [expr {(abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])) / double($dbu)}]
+    set distance ""
+    foreach tap [$net getITerms] {
+      set box [[$tap getInst] getBBox]
+      set reach [expr {(abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])) / double($dbu)}]
+      if {$distance eq "" || $reach < $distance} {
+        set distance $reach
+        set near $box
+      }
+    }
     set arrival [get_property [get_pins "[$driver getName]/Y"] arrival_max_rise]
-    set score [expr {abs($arrival + $buffer_delay + 0.5 * $distance - $target) + $distance}]
+    set estimate [expr {$arrival + $buffer_delay + $wire_delay * $distance}]
+    set score [expr {abs($estimate - $target) + $distance}]
     if {$best eq "" || $score < $best_score} {
       set best $net
       set best_score $score
+      set best_estimate $estimate
       set best_distance $distance
-      set best_arrival $arrival
+      set best_place [list [$near xMin] [$near yMin]]
     }
   }
 
@@ -116,10 +129,10 @@ foreach name $::vbr_sram_clock_pins {
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $sram_net
   $iterm connect $sram_net
-  $buffer setLocation [expr {[$pin xMin] - 2 * $dbu}] [$pin yMin]
+  $buffer setLocation {*}$best_place
   $buffer setPlacementStatus PLACED
-  utl::info FLW 965 "SRAM $name clk from [$best getName] ([format %.0f $best_arrival] ps),\
- [format %.1f $best_distance] um away"
+  utl::info FLW 965 "SRAM $name clk from [$best getName], [format %.1f $best_distance] um,\
+ about [format %.0f $best_estimate] ps"
   incr index
 }
 utl::info FLW 966 "Register mean clock arrival [format %.0f $register_mean] ps at the slow corner"
