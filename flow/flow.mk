@@ -30,7 +30,7 @@ FLOW_PLACE_INPUTS     = $(VBR_ROOT)/flow/settings/placement.mk \
 FLOW_CTS_INPUTS       = $(VBR_ROOT)/flow/settings/cts.mk \
                         $(addprefix $(FLOW_SCRIPTS)/,cts_plan.tcl cts_finish.tcl)
 FLOW_ROUTE_INPUTS     = $(VBR_ROOT)/flow/settings/route.mk $(FLOW_SCRIPTS)/route_plan.tcl
-FLOW_FINAL_INPUTS     = $(VBR_ROOT)/flow/settings/final.mk $(FLOW_SCRIPTS)/final_rc.tcl
+FLOW_FINAL_INPUTS     = $(VBR_ROOT)/flow/settings/final.mk $(FLOW_SCRIPTS)/final_setup.tcl
 
 VBR_RTL ?= $(sort $(wildcard $(VBR_ROOT)/rtl/*.sv))
 export VBR_RTL

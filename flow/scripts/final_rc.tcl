@@ -1,3 +1,0 @@
-# M8 and M9 resistance per square, from the kit's extraction rules; the platform's setRC leaves them out.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
