@@ -100,6 +100,12 @@ layout-image: $(FLOW_STAMPS)/place.done
 	VBR_LAYOUT_IMAGE=$(FLOW_BUILD)/vbr_engine_placed.png VBR_LAYOUT_DB=$(FLOW_RESULTS)/3_place.odb \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/layout_image.tcl
 
+# Picture of the routed design
+.PHONY: routed-image
+routed-image: $(FLOW_STAMPS)/final.done
+	VBR_LAYOUT_IMAGE=$(FLOW_BUILD)/vbr_engine_routed.png VBR_LAYOUT_DB=$(FLOW_RESULTS)/6_final.odb \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(FLOW_SCRIPTS)/layout_image.tcl
+
 # Placed timing at both corners, the accumulate loop and the Vt mix
 place-report: $(FLOW_STAMPS)/place.done
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_timing.tcl RUN_LOG_NAME_STEM=3_7_timing \
