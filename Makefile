@@ -29,10 +29,11 @@ ci: bench mutants coverage place check-floorplan early
 # Shift timing with scan_en free (design review S2); SHIFT_DB and SHIFT_SPEF select the database
 SHIFT_DB   ?= $(FLOW_RESULTS)/3_place.odb
 SHIFT_SPEF ?=
+SHIFT_PROPAGATED ?= 0
 .PHONY: shift-timing
 shift-timing:
 	$(ORFS) run RUN_SCRIPT=$(VBR_ROOT)/flow/scripts/check_shift_timing.tcl RUN_LOG_NAME_STEM=shift_timing \
-		VBR_CHECK_DB=$(SHIFT_DB) VBR_CHECK_SPEF='$(SHIFT_SPEF)'
+		VBR_CHECK_DB=$(SHIFT_DB) VBR_CHECK_SPEF='$(SHIFT_SPEF)' VBR_CHECK_PROPAGATED=$(SHIFT_PROPAGATED)
 
 # Four-state RTL simulation: no control output unknown after reset
 .PHONY: four-state
@@ -63,3 +64,33 @@ figures:
 	$(VBR_ROOT)/scripts/check_figures $(FLOW_LOGS)/figures.log --database $(FIGURES_DB)
 	! $(VBR_ROOT)/scripts/check_figures $(FIGURES_CASE)/report.txt > $(FLOW_LOGS)/check_figures_case.log
 	grep -q "$$(cat $(FIGURES_CASE)/expected.txt)" $(FLOW_LOGS)/check_figures_case.log
+
+# Timing ECO on the routed database, as the flow variant eco: Vt swaps with extracted parasitics,
+# which move no wire, then the final report and GDS again
+ECO_RESULTS = $(FLOW_BUILD)/results/asap7/vbr_engine/eco
+ECO_LOGS    = $(FLOW_BUILD)/logs/asap7/vbr_engine/eco
+.PHONY: eco
+eco: $(FLOW_STAMPS)/eco.done
+FLOW_ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sum
+	rm -f $@
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco \
+		VBR_ECO_DB=$(FLOW_RESULTS)/6_final.odb VBR_ECO_OUT=$(ECO_RESULTS)/6_1_fill VBR_ECO_SETUP_MARGIN=10
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	touch $@
+
+# Whole sign-off from a clean checkout, outside CI: the flow to GDS, the command in every group and
+# mode, and the project's own scripts on the final netlist. Use make -k to see every miss.
+.PHONY: signoff signoff-run signoff-own
+signoff: signoff-run signoff-own
+
+signoff-run: $(FLOW_STAMPS)/eco.done
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+
+signoff-own: $(FLOW_STAMPS)/eco.done
+	$(MAKE) four-state
+	$(MAKE) scan-flush FLUSH_NETLIST=$(ECO_RESULTS)/6_final.v
+	$(MAKE) figures FIGURES_DB=$(ECO_RESULTS)/6_final.odb FIGURES_SPEF=$(ECO_RESULTS)/6_final.spef
+	$(MAKE) shift-timing SHIFT_DB=$(ECO_RESULTS)/6_final.odb SHIFT_PROPAGATED=1 \
+		SHIFT_SPEF='slow $(ECO_RESULTS)/6_final.spef fast $(ECO_RESULTS)/6_final.spef'

@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/vbr_engine/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/vbr_engine/base/6_final.odb"
-gds = "build/flow/results/asap7/vbr_engine/base/6_final.gds"
+odb = "build/flow/results/asap7/vbr_engine/eco/6_final.odb"
+gds = "build/flow/results/asap7/vbr_engine/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -67,3 +67,33 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# Clock-domain crossings of the register port and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_bridge.request_toggle", "u_reg_port.acknowledge_toggle"]
+reason = "request and acknowledge toggles of the register-port handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_to_cfg.meta"]
+modes = ["func"]
+reason = "the core reset pin is synchronized into both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_reset_sync.meta", "u_cfg_reset_to_core.meta"]
+modes = ["func"]
+reason = "the configuration reset pin is synchronized into both domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_bridge.held_wdata", "u_cfg_bridge.held_we", "u_cfg_bridge.held_address"]
+reason = "request bundle, held from before the request toggle until the acknowledge; the core takes it only after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data"]
+reason = "read data, held from before the acknowledge toggle; the configuration side takes it only after the synchronized acknowledge"
