@@ -76,7 +76,8 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sum
 	rm -f $@
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=7_eco FLOW_VARIANT=eco \
-		VBR_ECO_DB=$(FLOW_RESULTS)/6_final.odb VBR_ECO_OUT=$(ECO_RESULTS)/6_1_fill VBR_ECO_SETUP_MARGIN=10
+		VBR_ECO_DB=$(FLOW_RESULTS)/6_final.odb VBR_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef \
+		VBR_ECO_OUT=$(ECO_RESULTS)/6_1_fill VBR_ECO_SETUP_MARGIN=10
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 

@@ -9,11 +9,10 @@ set ::clock_tree_built 1
 source $::env(VBR_FLOW_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Parasitics from the kit's extraction rules, which serve both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(VBR_ECO_OUT).spef
-read_spef $::env(VBR_ECO_OUT).spef
+# Parasitics of the routed database, extracted by its final report. A Vt swap moves no wire, so they
+# hold after the ECO too. Extracting here instead would drop the router's patch wires from the
+# database that is written at the end.
+read_spef $::env(VBR_ECO_SPEF)
 
 puts "Before the ECO:"
 report_worst_slack -max
