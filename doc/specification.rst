@@ -904,6 +904,48 @@ Static IR drop must stay within 3% of the supply on each rail, measured from the
 at 1.5 mW and 1.0 mW each (8 mW together) and the logic at the activity of the sustained workload. The 3% is
 the block's own share. The chip grid that feeds the M9 pins adds its drop on top and has its own share.
 
+Clock tree
+----------
+
+Both clocks enter on the south edge, west of the macro row. Each gets one tree of large LVT buffers (BUFx12,
+BUFx8 and BUFx4) whose wires are estimated on M5. The 40 clock gates of ``core_clk`` sit on a branch of their
+own that the tree builder balances early, so that the registers behind a gate see about the same insertion
+delay as the free ones. After global routing (run 10) the 5,027 ``core_clk`` registers arrive within 44 ps
+of each other at SS (326 to 370 ps) and within 31 ps at FF, and the 140 ``cfg_clk`` registers within 3 ps.
+
+The SRAM clock pins are taken off the clock net before the tree is built, since the builder would give them
+a separate macro tree that it balances apart from the registers. Afterwards each macro gets a BUFx8 of its
+own, placed at the nearest cell of an inner tree net and driving the 30 to 85 um down to the clock pin at
+the foot of the macro. The net is chosen so that the macro clock arrives about 30 ps before the register mean,
+which gives the read paths into the saturation and sine logic a little more time. The write inputs have
+ample setup, and their hold is repaired like any other path.
+
+After the tree the flow SDC is sourced again with ``::clock_tree_built`` set, so that the port budgets count
+from the registers' mean arrival, and setup and hold are repaired at SS and FF together with a 10 ps hold
+margin and ``scan_en`` free.
+
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit a1f98f9, with three lanes. Its synthesis gives 9,790 um2 of cells and macros
+with scan flops, and the 54% starting utilization gives the outline below. The outline never grows. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing test, and the commit that makes it
+gives that reason.
+
+=====================================  ==========================================================================
+Item                                   Value (um)
+=====================================  ==========================================================================
+die polygon                            (0, 0) (183.87, 0) (183.87, 79.65) (110.322, 79.65) (110.322, 122.58)
+                                       (0, 122.58)
+core polygon                           (2.16, 2.16) (181.71, 2.16) (181.71, 77.49) (108.162, 77.49)
+                                       (108.162, 120.42) (2.16, 120.42)
+bounding box                           183.87 x 122.58, 22,538.8 um2
+notch                                  73.548 x 42.93, 3,157.4 um2
+die area (the L)                       19,381.4 um2
+core area (the L)                      18,076.2 um2
+=====================================  ==========================================================================
+
 
 Lane count
 ==========
