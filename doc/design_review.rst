@@ -145,6 +145,6 @@ Bench runs are named by their plusarg (``+test=...``) and run under the testbenc
        ``scan_en`` free, but nothing checks those paths again after routing.
      - A project script times shift on the final netlist with parasitics and ``scan_en`` free, setup and
        hold at SS and FF, and fails on any violation or unclocked scan flop.
-     - ``make shift-timing`` (``flow/scripts/check_shift_timing.tcl``). On the placed database of run 5 all
-       5,167 scan flops are clocked with ``scan_en`` free, and hold fails (-1.7 ps at SS, -6.9 ps at FF)
-       before the tree's repair. Not yet run on the routed netlist with parasitics
+     - ``make shift-timing`` (``flow/scripts/check_shift_timing.tcl``). On the final netlist of run 10 eco,
+       with extracted parasitics and propagated clocks, all 5,167 scan flops are clocked with ``scan_en``
+       free, and it passes: setup +900.2 ps at SS, hold +18.2 ps at SS and +2.3 ps at FF

@@ -73,3 +73,54 @@ It then
   nets, one of them the lane 0 leaf of ``p[31]``),
 - runs ``repair_design`` and ``repair_timing`` with a 10 ps setup and hold margin,
 - legalizes, removes the wires of every net on a changed cell and routes them again.
+
+The first ECO tried to add buffers at the scan outputs and beside four far clock sinks and to route them
+incrementally. Its detailed route started over the whole block from fresh guides, with over a million
+markers at 30% of the first pass, and we stopped it. The ECO that stands moves cells only to a faster Vt of
+the same outline and pins, so no wire moves, and proves that afterwards. On every path short of a 10 ps
+setup margin each driving cell goes one Vt faster (RVT to LVT, LVT to SLVT), unless a hold path through it
+has less than 25 ps to spare::
+
+  [INFO FLW-0978] Setup pass 1: 83 cells moved to a faster Vt, worst slack 10.5 ps
+  [INFO FLW-0970] ECO changed 83 cells within their footprint
+
+A first version also extracted parasitics in its own session, which dropped the router's patch wires from
+the database it wrote. Sign-off's trace then found five M2 wires of the database missing from the GDS. The
+ECO now reads the final report's SPEF, which a Vt swap leaves valid. A version that also swapped the drivers
+of nets over the slew limit broke setup by almost a nanosecond and was dropped.
+
+Whole sign-off after the ECO (run 10, eco)
+------------------------------------------
+
+``signoff run`` ended in SIGNOFF OPEN: 26 checks pass, and electrical, clocks and record are open, all
+listed in ``signoff/pending``.
+
+=======================================  ===================  ===================
+Figure                                   Run 10, base         Run 10, eco
+=======================================  ===================  ===================
+setup WNS at SS, ``func`` (ps)           -26.8                +10.5
+setup TNS at SS (ps)                     -91.9                0
+hold WNS, worst corner (ps)              +2.3 (FF)            +2.3 (FF)
+slew pins over the limit at SS           139                  139
+clock-pin slew at TT (ps)                67.4                 67.4
+port skew (ps)                           16.6                 16.6
+register skew at SS, FF (ps)             53.5, 34.6           53.5, 34.6
+SLVT share                               6.7%                 6.7%
+IR drop (estimate)                       0.87%                0.87%
+power on the workload (estimate, mW)     36.5                 36.5
+DRC and router markers                   0                    0
+=======================================  ===================  ===================
+
+The own scripts all pass on the ECO's netlist: the scan flush of all eight chains, ``make figures``, the
+four-state simulation, and ``make shift-timing`` with ``scan_en`` free (setup +900.2 ps at SS, hold +18.2 ps
+at SS and +2.3 ps at FF, all 5,167 scan flops clocked).
+
+Left open, with their causes:
+
+- Slew. 139 pins on long data nets are over the 320 ps limit at SS, worst 424.5 ps. The flow's repair after
+  global routing held them with its own estimates, and only the extracted SS parasitics show them. They
+  need buffers, so a routed ECO or the next run.
+- Scan outputs. The stitcher ties each chain's last flop straight to its port, and five of those flops
+  also feed logic. The stitcher has to put a buffer at each ``scan_out`` in the next run.
+- Clock slew. One flop stands 46 um from its leaf buffer in the lane 0 tree and reaches 67.4 ps at TT.
+- Record. ``runs/signoff.csv`` is written only from a whole run.

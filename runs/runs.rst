@@ -1,24 +1,28 @@
 Runs
 ====
 
-===  =========================  =======================  ========  ===  =========  ============  =======  ====  =========================
-Run  RTL                        Stage reached            WNS (ps)  TNS  Hold (ps)  Overflow      DRC      Util  Cells (area)
-===  =========================  =======================  ========  ===  =========  ============  =======  ====  =========================
-1    four lanes, 5ccd607        synthesis                n/a       n/a  n/a        not routed    not run  n/a   53,263 (10,439 um2)
-2    four lanes                 detailed place           n/a       n/a  n/a        not routed    not run  n/a   DPL-0036, two cells
-2b   four lanes, repair redone  placement                +85.1     0    -7.1       not routed    not run  55%   52,519 placed
-3    three lanes, 779d8ed       placement                +75.2     0    -6.9       not routed    not run  50%   44,367 placed
-5    three lanes, a1f98f9       placement                +79.4     0    -6.3       not routed    not run  55%   44,325 placed (9,986 um2)
-6    three lanes, a1f98f9       tree, stopped            n/a       n/a  -401.9     not routed    not run  n/a   stopped in hold repair
-7    three lanes, a1f98f9       global route             +17.2     0    +9.5       27, GRT-0116  not run  57%   47,154 after the tree
-8    three lanes, a1f98f9       detailed route, stopped  +4.1      0    +10.0      0             not run  57%   47,311 after global route
-9    three lanes, a1f98f9       tree, stopped            +21.2     0    +8.6       not run       not run  n/a   SRAM clock from the root
-10   three lanes, a1f98f9       global route             +0.7      0    +10.0      0             not run  57%   47,211 after global route
-===  =========================  =======================  ========  ===  =========  ============  =======  ====  =========================
+======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
+Run     RTL                        Stage reached            WNS (ps)  TNS    Hold (ps)  Overflow      DRC      Util  Cells (area)
+======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
+1       four lanes, 5ccd607        synthesis                n/a       n/a    n/a        not routed    not run  n/a   53,263 (10,439 um2)
+2       four lanes                 detailed place           n/a       n/a    n/a        not routed    not run  n/a   DPL-0036, two cells
+2b      four lanes, repair redone  placement                +85.1     0      -7.1       not routed    not run  55%   52,519 placed
+3       three lanes, 779d8ed       placement                +75.2     0      -6.9       not routed    not run  50%   44,367 placed
+5       three lanes, a1f98f9       placement                +79.4     0      -6.3       not routed    not run  55%   44,325 placed (9,986 um2)
+6       three lanes, a1f98f9       tree, stopped            n/a       n/a    -401.9     not routed    not run  n/a   stopped in hold repair
+7       three lanes, a1f98f9       global route             +17.2     0      +9.5       27, GRT-0116  not run  57%   47,154 after the tree
+8       three lanes, a1f98f9       detailed route, stopped  +4.1      0      +10.0      0             not run  57%   47,311 after global route
+9       three lanes, a1f98f9       tree, stopped            +21.2     0      +8.6       not run       not run  n/a   SRAM clock from the root
+10      three lanes, a1f98f9       global route             +0.7      0      +10.0      0             not run  57%   47,211 after global route
+10      three lanes, a1f98f9       GDS, whole sign-off      -26.8     -91.9  +2.3       0             0        57%   47,211 (10,231 um2)
+10 eco  three lanes, a1f98f9       GDS, whole sign-off      +10.5     0      +2.3       0             0        57%   47,211, 83 Vt swaps
+======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
 
 Up to run 6, WNS and hold are at placement with ideal clocks, hold the worst of SS and FF before the
 tree. From run 7 on they are the flow's own figures after its last repair (SS for setup, SS and FF for
-hold, parasitics from placement or global routing), with ``scan_en`` free. Utilization is cells and
+hold, parasitics from placement or global routing), with ``scan_en`` free. The two rows of run 10 with GDS
+are sign-off's own figures from a whole run (extracted parasitics, both modes), and DRC counts the markers
+outside the rules that stock blocks break too. Utilization is cells and
 macros over the L-shaped core. Areas include the six SRAM macros (3,438 um2 by Liberty).
 
 Records:
@@ -27,4 +31,6 @@ Records:
 - ``placement.rst``: runs 2 to 5, legalization beside the SRAM channels and the placed timing.
 - ``cts_trial.rst``: run 6, the stock clock-tree stage and its hold misses.
 - ``clock_tree.rst``: runs 7 to 10, the tree from a plan, the SRAM clocks and the first global routes.
+- ``routing.rst``: run 10, detailed routing, the first whole sign-off run and the ECO.
+- ``paths.rst``: the worst setup and hold paths of both modes after the ECO.
 - ``mutants.rst``: mutation survivors and the tests that answered them.
