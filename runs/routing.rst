@@ -93,7 +93,8 @@ Whole sign-off after the ECO (run 10, eco)
 ------------------------------------------
 
 ``signoff run`` ended in SIGNOFF OPEN: 26 checks pass, and electrical, clocks and record are open, all
-listed in ``signoff/pending``.
+listed in ``signoff/pending``. A second whole run with ``--record`` wrote ``runs/signoff.csv`` (18 figures),
+after which the record row left the pending list and only electrical and clocks stay open.
 
 =======================================  ===================  ===================
 Figure                                   Run 10, base         Run 10, eco
@@ -123,4 +124,3 @@ Left open, with their causes:
 - Scan outputs. The stitcher ties each chain's last flop straight to its port, and five of those flops
   also feed logic. The stitcher has to put a buffer at each ``scan_out`` in the next run.
 - Clock slew. One flop stands 46 um from its leaf buffer in the lane 0 tree and reaches 67.4 ps at TT.
-- Record. ``runs/signoff.csv`` is written only from a whole run.
