@@ -94,7 +94,8 @@ Whole sign-off after the ECO (run 10, eco)
 
 ``signoff run`` ended in SIGNOFF OPEN: 26 checks pass, and electrical, clocks and record are open, all
 listed in ``signoff/pending``. A second whole run with ``--record`` wrote ``runs/signoff.csv`` (18 figures),
-after which the record row left the pending list and only electrical and clocks stay open.
+after which the record row left the pending list. Record has not yet been judged against the file, and
+electrical and clocks stay open.
 
 =======================================  ===================  ===================
 Figure                                   Run 10, base         Run 10, eco

@@ -34,7 +34,7 @@ from RTL commit a1f98f9 and flow commit cb56d6a (`runs/routing.rst`).
 | DRC, LVS | no error beyond a stock block's | DRC 0 markers outside the 16 rules that stock blocks break too; LVS by trace passes (the kit has no LVS deck) | run 10 eco, sign-off |
 | Bench, coverage, mutants | pass | pass (coverage in CI; mutants 29 of 30 and 18 of 20 caught, survivors in `runs/mutants.rst`) | sign-off |
 | Scan | full scan, 8 chains | 5,167 flops on 8 chains, flushed on the final netlist | `make scan-flush` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; electrical (slew on long nets, 5 unbuffered scan outputs) and clocks (one clock pin at 67.4 ps against 60 at TT) are open. `runs/signoff.csv` holds the recorded figures | run 10 eco |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; electrical (slew on long nets, 5 unbuffered scan outputs) and clocks (one clock pin at 67.4 ps against 60 at TT) are open. A second whole run wrote `runs/signoff.csv` with `--record`; record has not yet been judged against that file | run 10 eco |
 
 The block is flat, so there is no hierarchy to time across and no partition of its own to sign off.
 
