@@ -162,14 +162,16 @@ module vbr_reg_port #(
   always_ff @(posedge clk) begin
     if (rst) begin
       run <= 1'b0;
-      staging <= 32'd0;
-    end else if (state == DECODE && we_q && !cfg_rst) begin
-      if (address_q == ADDRESS_CTRL) begin
-        run <= wdata_q[0];
-      end
-      if (address_q == ADDRESS_STAGING || (in_memory && !address_q[0])) begin
-        staging <= wdata_q;
-      end
+    end else if (state == DECODE && we_q && !cfg_rst && address_q == ADDRESS_CTRL) begin
+      run <= wdata_q[0];
+    end
+  end
+
+  // STAGING has no reset, so that a low half written before either reset still pairs with the high
+  // half written after it.
+  always_ff @(posedge clk) begin
+    if (state == DECODE && we_q && !clear && (address_q == ADDRESS_STAGING || (in_memory && !address_q[0]))) begin
+      staging <= wdata_q;
     end
   end
 
