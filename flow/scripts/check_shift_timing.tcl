@@ -18,6 +18,7 @@ if {[info exists ::env(VBR_CHECK_SPEF)] && $::env(VBR_CHECK_SPEF) ne ""} {
   set parasitics "extracted"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
+  source $::env(VBR_ROOT)/flow/scripts/wire_rc.tcl
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }

@@ -1,12 +1,13 @@
 # Clock-tree plan, sourced before clock_tree_synthesis (PRE_CTS_TCL).
 #
-# - Clock wires are estimated on M5 (19 ohm/um), not at the platform's 51 ohm/um clock default, so
-#   the builder does not over-buffer a tree that routes on the upper layers.
+# - Wire RC from wire_rc.tcl, fitted to the extraction. Clock wires are estimated at about M5's
+#   values (21 ohm/um), not at the platform's 51 ohm/um clock default, so the builder does not
+#   over-buffer a tree that routes on the upper layers.
 # - The SRAM clock pins are taken off core_clk before the tree is built. The builder would otherwise
 #   give them a macro tree of their own, balanced apart from the registers. cts_finish.tcl hangs each
 #   pin on the nearest leaf of the core_clk register tree once the tree is built.
 
-set_wire_rc -clock -layer M5
+source $::env(VBR_FLOW)/scripts/wire_rc.tcl
 
 set block [ord::get_db_block]
 set ::vbr_sram_clock_pins {}

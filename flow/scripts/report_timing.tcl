@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(VBR_REPORT_DB)
 read_sdc $::env(VBR_REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(VBR_ROOT)/flow/scripts/wire_rc.tcl
 estimate_parasitics -placement
 
 # Slack by corner

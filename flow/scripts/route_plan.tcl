@@ -1,7 +1,10 @@
 # Before global routing (PRE_GLOBAL_ROUTE_TCL)
 
-# Clock wires on M5 for the estimates of the repair after routing, as in the tree's plan
-set_wire_rc -clock -layer M5
+# Wire RC fitted to the extraction, for the estimates of the repair after routing
+source $::env(VBR_FLOW)/scripts/wire_rc.tcl
+
+# Flops that the tree stage's repair and legalization moved away from their leaf buffer
+source $::env(VBR_FLOW)/scripts/clock_sinks.tcl
 
 # The first global route (run 7) left 27 overflows in single cells beside the notch corner and at the
 # SRAM row's west corners, on M2 to M6, with M5 to M7 at 8 to 31% use. M4 to M7 keep less in reserve,
