@@ -84,15 +84,16 @@ set register_mean [expr {$total / $count}]
 
 # Each SRAM clock pin gets a buffer of its own, placed at the nearest cell of an inner tree net and
 # driving the long wire down to the macro, so that the tree nets carry no extra load. The net is the
-# one whose arrival, with the buffer and the wire, comes closest to 30 ps before the register mean,
-# with each micron of new wire counted as a picosecond off, since wire delay does not scale with the
-# corner as the cells do.
-# The SRAM then launches its read data a little early, which the read paths into the saturation and
-# sine logic need.
+# one whose arrival, with the buffer and the wire, comes closest to the target before the register
+# mean, with each micron of new wire counted as a picosecond off, since wire delay does not scale with
+# the corner as the cells do.
+# The SRAM then launches its read data early, which the read paths into the saturation and sine logic
+# need. Run 10 aimed at 30 ps early and the extracted SRAM clocks came 5 to 30 ps late, with the read
+# path of table 1 at +10.5 ps and every path into an SRAM at +230 ps or more at SS, so we aim at 100 ps.
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set buffer_delay 35.0
 set wire_delay 0.6
-set target [expr {$register_mean - 30.0}]
+set target [expr {$register_mean - $::env(VBR_SRAM_CLOCK_LEAD)}]
 set index 0
 foreach name $::vbr_sram_clock_pins {
   set inst [$block findInst $name]
@@ -155,6 +156,7 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
+source $::env(VBR_FLOW)/scripts/clock_sinks.tcl
 global_connect
 estimate_parasitics -placement
 

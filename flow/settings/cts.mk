@@ -9,9 +9,24 @@ export VBR_FLOW_SDC           = $(VBR_ROOT)/constraints/vbr_engine.flow.sdc
 # Tree buffers: the large LVT buffers, which keep the insertion delay and clock slew low
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
-# Hold is repaired to a 10 ps margin at both corners (the SDC's times are in ps)
-export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# Leaf clusters of at most 12 sinks within 25 um. The builder's own choice in run 10 was 10 sinks
+# within 50 um, and a flop 46 um from its leaf had a 67.4 ps clock edge at TT against the 60 ps limit.
+export CTS_CLUSTER_SIZE       = 12
+export CTS_CLUSTER_DIAMETER   = 25
+
+# clock_sinks.tcl moves a sink more than 20 um from its leaf onto a nearer leaf of the same branch
+# with fewer than 16 sinks, after the tree's repair and again before global routing.
+export VBR_CLOCK_SINK_REACH   = 20
+export VBR_CLOCK_LEAF_SINKS   = 16
+
+# SRAM clocks lead the register mean (cts_finish.tcl), in ps
+export VBR_SRAM_CLOCK_LEAD    = 100
+
+# Margins of the repair after the tree and after global routing, in ps, at both corners. In run 10 the
+# flow's last repair read +0.7 ps setup and +10.0 ps hold, and sign-off's extraction read -26.8 ps and
+# +2.3 ps on the same database, so we keep 25 ps of setup and 20 ps of hold in reserve.
+export SETUP_SLACK_MARGIN     = 25
+export HOLD_SLACK_MARGIN      = 20
 
 # scan_en gates the clock ahead of the port budgets' reference pins, where the stock metrics
 # report does not end.

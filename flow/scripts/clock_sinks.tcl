@@ -1,0 +1,129 @@
+# Clock sinks back onto a near leaf buffer, after the tree and before global routing
+#
+# Repair and legalization move flops after the tree is built, and a flop far from its leaf buffer gets
+# a long clock wire and a slow edge (run 10: 67.4 ps at TT, 46 um from its leaf). Each sink beyond the
+# reach is moved onto the nearest leaf buffer under the same clock gate or root, so that the gating of
+# every flop stays as it was.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(VBR_CLOCK_SINK_REACH) * $dbu}]
+set leaf_limit $::env(VBR_CLOCK_LEAF_SINKS)
+
+proc vbr_is_tree_buffer {inst} {
+  expr {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] &&
+        ![string match sram_clock_buffer_* [$inst getName]]}
+}
+
+proc vbr_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The net above the tree buffers: a clock gate's output or the clock port's net
+proc vbr_branch_root {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver [vbr_net_driver $net]
+    if {$driver eq "" || ![vbr_is_tree_buffer [$driver getInst]]} {
+      return $net
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return $net
+    }
+    set net $input
+  }
+  utl::error FLW 970 "No root above clock net [$net getName]"
+}
+
+proc vbr_pin_distance {a b} {
+  lassign [$a getAvgXY] found ax ay
+  lassign [$b getAvgXY] found bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# Leaf buffers: tree buffers on clock nets that drive register clock pins only
+set leaves {}
+set sink_count [dict create]
+foreach inst [$block getInsts] {
+  if {![vbr_is_tree_buffer $inst]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks 0
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[vbr_is_tree_buffer [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock]} {
+      set leaf 0
+    }
+    incr sinks
+  }
+  if {$leaf && $sinks > 0} {
+    set root [[vbr_branch_root [$output getNet]] getName]
+    dict lappend leaves $root $output
+    dict set sink_count $output $sinks
+  }
+}
+
+# Far sinks
+set moved 0
+set stranded 0
+set worst_before 0
+set worst_after 0
+dict for {root outputs} $leaves {
+  foreach output $outputs {
+    set net [$output getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set distance [vbr_pin_distance $iterm $output]
+      set worst_before [expr {max($worst_before, $distance)}]
+      if {$distance <= $reach} {
+        set worst_after [expr {max($worst_after, $distance)}]
+        continue
+      }
+      set best ""
+      set best_distance $distance
+      foreach candidate $outputs {
+        if {$candidate eq $output || [dict get $sink_count $candidate] >= $leaf_limit} {
+          continue
+        }
+        set candidate_distance [vbr_pin_distance $iterm $candidate]
+        if {$candidate_distance < $best_distance} {
+          set best $candidate
+          set best_distance $candidate_distance
+        }
+      }
+      if {$best eq ""} {
+        incr stranded
+        set worst_after [expr {max($worst_after, $distance)}]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect [$best getNet]
+      dict incr sink_count $best
+      dict incr sink_count $output -1
+      set worst_after [expr {max($worst_after, $best_distance)}]
+      incr moved
+    }
+  }
+}
+utl::info FLW 971 "Clock sinks: $moved moved to a nearer leaf, $stranded left beyond\
+ [format %.0f [expr {$reach / $dbu}]] um; farthest sink [format %.1f [expr {$worst_before / double($dbu)}]] um\
+ before, [format %.1f [expr {$worst_after / double($dbu)}]] um after"
