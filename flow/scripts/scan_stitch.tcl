@@ -100,11 +100,22 @@ proc stitch {index flops} {
     set previous [[$inst findITerm QN] getNet]
   }
 
-  # The output port leaves its tie cell for the last flop of the chain.
+  # The output port leaves its tie cell for a buffer next to its pin, driven by the last flop of the
+  # chain. The flop's QN also feeds logic, and a port must not load it directly.
   set bterm [$block findBTerm "scan_out\[$index\]"]
   set old_net [$bterm getNet]
   $bterm disconnect
-  $bterm connect $previous
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
     foreach iterm [$old_net getITerms] {
       set tie [$iterm getInst]
