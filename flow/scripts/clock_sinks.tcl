@@ -2,8 +2,8 @@
 #
 # Repair and legalization move flops after the tree is built, and a flop far from its leaf buffer gets
 # a long clock wire and a slow edge (run 10: 67.4 ps at TT, 46 um from its leaf). Each sink beyond the
-# reach is moved onto the nearest leaf buffer under the same clock gate or root, so that the gating of
-# every flop stays as it was.
+# reach is moved onto the nearest leaf buffer under the same clock gate or root, or onto a copy of its
+# own leaf beside it, so that the gating of every flop stays as it was.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,12 +24,13 @@ proc vbr_net_driver {net} {
   return ""
 }
 
-# The net above the tree buffers: a clock gate's output or the clock port's net
+# The net above the tree buffers (a clock gate's output or the clock port's net), with the number of
+# buffers below it
 proc vbr_branch_root {net} {
   for {set depth 0} {$depth < 40} {incr depth} {
     set driver [vbr_net_driver $net]
     if {$driver eq "" || ![vbr_is_tree_buffer [$driver getInst]]} {
-      return $net
+      return [list [$net getName] $depth]
     }
     set input ""
     foreach iterm [[$driver getInst] getITerms] {
@@ -38,7 +39,7 @@ proc vbr_branch_root {net} {
       }
     }
     if {$input eq ""} {
-      return $net
+      return [list [$net getName] $depth]
     }
     set net $input
   }
@@ -51,7 +52,9 @@ proc vbr_pin_distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-# Leaf buffers: tree buffers on clock nets that drive register clock pins only
+# Leaf buffers: tree buffers on clock nets that drive register clock pins only. A sink may move only
+# between leaves of one branch at the same depth that drive the same kind of sink, since the builder
+# balances the leaves of clock gates to an earlier arrival than those of flops.
 set leaves {}
 set sink_count [dict create]
 foreach inst [$block getInsts] {
@@ -64,28 +67,34 @@ foreach inst [$block getInsts] {
   }
   set sinks 0
   set leaf 1
+  set kind register
   foreach iterm [[$output getNet] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    if {[vbr_is_tree_buffer [$iterm getInst]] || [[[$iterm getInst] getMaster] isBlock]} {
+    set master [[$iterm getInst] getMaster]
+    if {[vbr_is_tree_buffer [$iterm getInst]] || [$master isBlock]} {
       set leaf 0
+    }
+    if {[string match ICG* [$master getName]]} {
+      set kind gate
     }
     incr sinks
   }
   if {$leaf && $sinks > 0} {
-    set root [[vbr_branch_root [$output getNet]] getName]
-    dict lappend leaves $root $output
+    set branch [concat [vbr_branch_root [$output getNet]] $kind]
+    dict lappend leaves $branch $output
     dict set sink_count $output $sinks
   }
 }
 
 # Far sinks
 set moved 0
-set stranded 0
+set copies 0
+set serial 0
 set worst_before 0
 set worst_after 0
-dict for {root outputs} $leaves {
+dict for {branch outputs} $leaves {
   foreach output $outputs {
     set net [$output getNet]
     foreach iterm [$net getITerms] {
@@ -110,10 +119,26 @@ dict for {root outputs} $leaves {
           set best_distance $candidate_distance
         }
       }
-      if {$best eq ""} {
-        incr stranded
-        set worst_after [expr {max($worst_after, $distance)}]
-        continue
+      # No leaf near enough: a copy of the sink's own leaf, fed from the same net, is placed at the sink
+      if {$best eq "" || $best_distance > $reach} {
+        set leaf [$output getInst]
+        set parent [[$leaf findITerm A] getNet]
+        while {[$block findInst "clock_sink_leaf_$serial"] ne "NULL"} {
+          incr serial
+        }
+        set copy [odb::dbInst_create $block [$leaf getMaster] "clock_sink_leaf_$serial"]
+        set copy_net [odb::dbNet_create $block "clock_sink_net_$serial"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $parent
+        [$copy findITerm Y] connect $copy_net
+        lassign [$iterm getAvgXY] found x y
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        set best [$copy findITerm Y]
+        set best_distance 0
+        dict set sink_count $best 0
+        lappend outputs $best
+        incr copies
       }
       $iterm disconnect
       $iterm connect [$best getNet]
@@ -124,6 +149,11 @@ dict for {root outputs} $leaves {
     }
   }
 }
-utl::info FLW 971 "Clock sinks: $moved moved to a nearer leaf, $stranded left beyond\
- [format %.0f [expr {$reach / $dbu}]] um; farthest sink [format %.1f [expr {$worst_before / double($dbu)}]] um\
- before, [format %.1f [expr {$worst_after / double($dbu)}]] um after"
+utl::info FLW 971 "Clock sinks beyond [format %.0f [expr {$reach / $dbu}]] um: $moved moved, $copies new\
+ leaves; farthest sink [format %.1f [expr {$worst_before / double($dbu)}]] um before,\
+ [format %.1f [expr {$worst_after / double($dbu)}]] um after"
+
+# The new leaves need legal sites
+if {$copies > 0} {
+  detailed_placement
+}

@@ -14,8 +14,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export CTS_CLUSTER_SIZE       = 12
 export CTS_CLUSTER_DIAMETER   = 25
 
-# clock_sinks.tcl moves a sink more than 20 um from its leaf onto a nearer leaf of the same branch
-# with fewer than 16 sinks, after the tree's repair and again before global routing.
+# clock_sinks.tcl moves a sink more than 20 um from its leaf onto a nearer leaf of the same branch and
+# depth with fewer than 16 sinks, or onto a new copy of its leaf placed beside it, after the tree's
+# repair and again before global routing.
 export VBR_CLOCK_SINK_REACH   = 20
 export VBR_CLOCK_LEAF_SINKS   = 16
 
