@@ -52,18 +52,26 @@ scan-flush:
 	! scripts/scan_flush $(FLUSH_NETLIST) --case tests/cases/scan_flush_enable > $(FLUSH_LOGS)/case_enable.log 2>&1
 	grep -qF -f tests/cases/scan_flush_enable/expected.txt $(FLUSH_LOGS)/case_enable.log
 
-# Targets that sign-off does not measure; FIGURES_DB and FIGURES_SPEF select the database
+# Targets that sign-off does not measure; FIGURES_DB and FIGURES_SPEF select the database.
+# The typical corner is read beside the flow's two, for the clock-pin slew limit at TT.
 FIGURES_DB   ?= $(FLOW_RESULTS)/6_final.odb
 FIGURES_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 FIGURES_CASE  = $(VBR_ROOT)/tests/cases/figures_slvt_share
+FIGURES_PARASITICS_CASE = $(VBR_ROOT)/tests/cases/figures_unannotated
+FIGURES_SLEW_CASE       = $(VBR_ROOT)/tests/cases/figures_clock_slew
 .PHONY: figures
 figures:
 	rm -f $(FLOW_LOGS)/figures.log
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_figures.tcl RUN_LOG_NAME_STEM=figures \
+		CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 		VBR_FIGURES_DB=$(FIGURES_DB) VBR_FIGURES_SPEF='$(FIGURES_SPEF)' > /dev/null
 	$(VBR_ROOT)/scripts/check_figures $(FLOW_LOGS)/figures.log --database $(FIGURES_DB)
 	! $(VBR_ROOT)/scripts/check_figures $(FIGURES_CASE)/report.txt > $(FLOW_LOGS)/check_figures_case.log
 	grep -q "$$(cat $(FIGURES_CASE)/expected.txt)" $(FLOW_LOGS)/check_figures_case.log
+	! $(VBR_ROOT)/scripts/check_figures $(FIGURES_PARASITICS_CASE)/report.txt > $(FLOW_LOGS)/check_figures_unannotated.log
+	grep -qF -f $(FIGURES_PARASITICS_CASE)/expected.txt $(FLOW_LOGS)/check_figures_unannotated.log
+	! $(VBR_ROOT)/scripts/check_figures $(FIGURES_SLEW_CASE)/report.txt > $(FLOW_LOGS)/check_figures_clock_slew.log
+	grep -qF -f $(FIGURES_SLEW_CASE)/expected.txt $(FLOW_LOGS)/check_figures_clock_slew.log
 
 # Timing ECO on the routed database, as the flow variant eco: Vt swaps with extracted parasitics,
 # which move no wire, then the final report and GDS again

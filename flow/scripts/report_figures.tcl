@@ -40,6 +40,7 @@ proc load_parasitics {} {
 }
 set spef [expr {[info exists ::env(VBR_FIGURES_SPEF)] ? [string trim $::env(VBR_FIGURES_SPEF)] : ""}]
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(VBR_ROOT)/flow/scripts/wire_rc.tcl
 load_parasitics
 
 # Clock tree present
@@ -71,13 +72,64 @@ if {$tree_built} {
 }
 load_parasitics
 detail "parasitics $parasitics"
-if {$spef ne ""} {
-  set unannotated "not reported"
-  with_output_to_variable annotation { report_parasitic_annotation }
-  regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
-  detail "drivers without parasitics in the SPEF: $unannotated"
-}
 detail "clocks [expr {$tree_built ? {propagated through the tree} : {ideal, no clock tree in this database}}]"
+
+# Drivers without parasitics
+# A driver counts when its net is routed or has a load. The tree's dummy loads (clkload*) leave
+# their outputs on no net, so they have nothing to annotate and are only listed.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set annotation_read 1
+set reported 0
+set listed 0
+set missing {}
+set idle [dict create]
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+    incr reported $count
+    continue
+  }
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {![regexp {^ (\S+)$} $line -> name]} {
+    set annotation_read 0
+    detail "unparsed annotation line: $line"
+    continue
+  }
+  incr listed
+  set name [string map {\\ {}} $name]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    set term [$block findBTerm $name]
+  } else {
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+  }
+  if {$term eq "NULL"} {
+    set annotation_read 0
+    detail "driver $name is not in the database"
+    continue
+  }
+  set net [$term getNet]
+  if {$net ne "NULL" && ([$net getWire] ne "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] > 1)} {
+    lappend missing "$name ([$net getName])"
+  } else {
+    dict incr idle [regsub {\d+(/.*)?$} $name *]
+  }
+}
+if {$listed != $reported} {
+  set annotation_read 0
+  detail "report_parasitic_annotation gives $reported drivers and lists $listed"
+}
+figure unannotated_drivers [expr {$annotation_read ? [llength $missing] : "none"}] 0 \
+  [expr {$annotation_read && [llength $missing] == 0}]
+detail "[llength $missing] drivers of routed or loaded nets have no parasitics"
+foreach row [lrange $missing 0 19] {
+  detail "  $row"
+}
+set idle_count [tcl::mathop::+ 0 {*}[dict values $idle]]
+set idle_names [join [lmap {stem count} $idle {string cat "$count $stem"}] {, }]
+detail "not counted: $idle_count outputs on no net or on a net without wire or load[expr {$idle_count ? " ($idle_names)" : ""}]"
 
 # Standard cells by threshold voltage
 # Taps, fill, decap, end caps and antenna diodes are physical only and are not counted, by LEF
@@ -244,6 +296,57 @@ foreach key [dict keys $clock_rows] {
 figure clock_insertion [expr {$clocks_measured ? [format %.1fps $worst_insertion] : "none"}] <=400ps \
   [expr {$tree_built && $worst_insertion <= 400.0}]
 detail [expr {$tree_built ? "largest mean insertion delay of a clock at the slow corner" : "clocks are ideal before the tree"}]
+
+# Clock-pin slew by corner
+# The limit holds at TT on the clock pins of registers and clock gates. The SRAM clock pins are shown
+# apart and not judged. A corner is named SS, TT or FF by the process of its Liberty files, and when
+# no corner is TT the figure can't be measured.
+proc worst_slew {pins scene} {
+  set worst 0.0
+  set worst_pin none
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    foreach edge {rise fall} {
+      set slew [expr {[sta::time_ui_sta [$vertex slew_scenes_string $edge $scene max 0 6]] * 1e12}]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+set clock_pins [concat $register_pins $gate_pins]
+set typical_slew none
+set typical_loaded 0
+set slew_rows {}
+foreach corner $::env(CORNERS) {
+  set processes [lsort -unique [regexp -all -inline {_(?:SS|TT|FF)_} $::env([string toupper $corner]_LIB_FILES)]]
+  set process [expr {[llength $processes] == 1 ? [string trim [lindex $processes 0] _] : $corner}]
+  set scene [list [sta::find_scene $corner]]
+  lassign [worst_slew $clock_pins $scene] worst worst_pin
+  if {$process eq "TT"} {
+    set typical_loaded 1
+    if {$worst_pin ne "none"} {
+      set typical_slew $worst
+    }
+  }
+  lassign [worst_slew $sram_pins $scene] sram_worst sram_pin
+  lappend slew_rows [format "%s (%s): worst %.1f ps at %s of %d register and gate clock pins, SRAM clock pins %.1f ps at %s" \
+    $process $corner $worst $worst_pin [llength $clock_pins] $sram_worst $sram_pin]
+}
+if {!$typical_loaded} {
+  lappend slew_rows "no TT corner among the corners loaded ($::env(CORNERS))"
+}
+figure clock_pin_slew [expr {$tree_built && $typical_slew ne "none" ? [format %.1fps $typical_slew] : "none"}] <=60ps \
+  [expr {$tree_built && $typical_slew ne "none" && $typical_slew <= 60.0}]
+if {!$tree_built} {
+  lappend slew_rows "clocks are ideal before the tree"
+}
+foreach row $slew_rows {
+  detail $row
+}
 
 # Accumulate loop of each lane at the slow corner
 # Every accumulator flop must end a constrained path from its own lane's accumulators, so a false path
