@@ -637,7 +637,9 @@ The host side of the register port (``vbr_cfg_bridge``) runs on ``cfg_clk``. It 
 two-flop synchronizer, reads the held bundle, makes the access, and returns the read data in core flops with
 an acknowledge toggle that is synchronized back. The bundle stays stable from the toggle until the
 acknowledge, so it needs no synchronizer of its own. The registers (CTRL, STATUS, CONFIG, STAGING) are in the
-core domain.
+core domain. STAGING has no reset and changes only on a register-port write to it or to a low half, so a
+low half written before a reset of either domain pairs with the high half written after it. After power-up
+it is undefined until the host writes it.
 
 The sequencer arbitrates the memories between the schedule and the register port, with the windows given in
 the interface specification, section Memory access windows.
@@ -667,7 +669,9 @@ in the other domain with two flops that have no reset of their own, so assertion
 synchronized reset is active high and asserts at the second edge of its clock after the pin falls and
 releases at the second edge after the pin rises. Every flop uses it as a synchronous reset. Data registers
 (register-file words, accumulators, captures) are not reset, since every schedule writes them before it reads
-them.
+them. STAGING is not reset either, because it must keep a low half across both resets (section Register
+port and crossing). In a four-state simulation it reads as unknown until it is first written, and it drives
+no control output.
 
 The handshake flops on both sides of the register-port crossing clear while either reset is asserted.
 Without this, a reset of one domain after an odd number of transfers would leave one side's toggle set, and
@@ -900,9 +904,11 @@ from M5 to M7 for routing. Over the macros, whose supply pins are M4 stripes, M5
 connect them to M6. The via arrays from M6 to M7 and from M8 to M9 use a widened cut pitch, because the
 default arrays break the cut spacing of the rule deck.
 
-Static IR drop must stay within 3% of the supply on each rail, measured from the M9 pins, with the macros
-at 1.5 mW and 1.0 mW each (8 mW together) and the logic at the activity of the sustained workload. The 3% is
-the block's own share. The chip grid that feeds the M9 pins adds its drop on top and has its own share.
+Static IR drop must stay within 3% of the supply on each rail, with the macros at 1.5 mW and 1.0 mW each
+(8 mW together) and the logic at the activity of the sustained workload. The 3% holds from the chip's bumps
+to the cells, so it is shared out between the chip grid and the block, since their drops add. Sign-off
+measures the block's drop from its M9 pins, and the chip grid keeps whatever the block leaves of the 3%
+(the integration notes, section Power, give the split).
 
 Clock tree
 ----------
