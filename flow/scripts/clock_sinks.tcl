@@ -52,10 +52,12 @@ proc vbr_pin_distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-# Leaf buffers: tree buffers on clock nets that drive register clock pins only. A sink may move only
-# between leaves of one branch at the same depth that drive the same kind of sink, since the builder
-# balances the leaves of clock gates to an earlier arrival than those of flops.
-set leaves {}
+# Tree buffers that drive sinks: register or clock-gate clock pins. A sink may move only onto a leaf
+# (a buffer that drives sinks alone) of one branch at the same depth that drives the same kind of sink,
+# since the builder balances the leaves of clock gates to an earlier arrival than those of flops. The
+# builder's delay buffers also drive clock gates directly, up to 80 um away in run 11.
+set drivers {}
+set leaves [dict create]
 set sink_count [dict create]
 foreach inst [$block getInsts] {
   if {![vbr_is_tree_buffer $inst]} {
@@ -65,7 +67,7 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
     continue
   }
-  set sinks 0
+  set sinks {}
   set leaf 1
   set kind register
   foreach iterm [[$output getNet] getITerms] {
@@ -75,16 +77,21 @@ foreach inst [$block getInsts] {
     set master [[$iterm getInst] getMaster]
     if {[vbr_is_tree_buffer [$iterm getInst]] || [$master isBlock]} {
       set leaf 0
+      continue
     }
     if {[string match ICG* [$master getName]]} {
       set kind gate
     }
-    incr sinks
+    lappend sinks $iterm
   }
-  if {$leaf && $sinks > 0} {
-    set branch [concat [vbr_branch_root [$output getNet]] $kind]
+  if {![llength $sinks]} {
+    continue
+  }
+  set branch [concat [vbr_branch_root [$output getNet]] $kind]
+  lappend drivers [list $output $branch $sinks]
+  if {$leaf} {
     dict lappend leaves $branch $output
-    dict set sink_count $output $sinks
+    dict set sink_count $output [llength $sinks]
   }
 }
 
@@ -94,59 +101,56 @@ set copies 0
 set serial 0
 set worst_before 0
 set worst_after 0
-dict for {branch outputs} $leaves {
-  foreach output $outputs {
-    set net [$output getNet]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set distance [vbr_pin_distance $iterm $output]
-      set worst_before [expr {max($worst_before, $distance)}]
-      if {$distance <= $reach} {
-        set worst_after [expr {max($worst_after, $distance)}]
-        continue
-      }
-      set best ""
-      set best_distance $distance
-      foreach candidate $outputs {
-        if {$candidate eq $output || [dict get $sink_count $candidate] >= $leaf_limit} {
-          continue
-        }
-        set candidate_distance [vbr_pin_distance $iterm $candidate]
-        if {$candidate_distance < $best_distance} {
-          set best $candidate
-          set best_distance $candidate_distance
-        }
-      }
-      # No leaf near enough: a copy of the sink's own leaf, fed from the same net, is placed at the sink
-      if {$best eq "" || $best_distance > $reach} {
-        set leaf [$output getInst]
-        set parent [[$leaf findITerm A] getNet]
-        while {[$block findInst "clock_sink_leaf_$serial"] ne "NULL"} {
-          incr serial
-        }
-        set copy [odb::dbInst_create $block [$leaf getMaster] "clock_sink_leaf_$serial"]
-        set copy_net [odb::dbNet_create $block "clock_sink_net_$serial"]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $parent
-        [$copy findITerm Y] connect $copy_net
-        lassign [$iterm getAvgXY] found x y
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
-        set best [$copy findITerm Y]
-        set best_distance 0
-        dict set sink_count $best 0
-        lappend outputs $best
-        incr copies
-      }
-      $iterm disconnect
-      $iterm connect [$best getNet]
-      dict incr sink_count $best
-      dict incr sink_count $output -1
-      set worst_after [expr {max($worst_after, $best_distance)}]
-      incr moved
+foreach driver $drivers {
+  lassign $driver output branch sinks
+  set outputs [expr {[dict exists $leaves $branch] ? [dict get $leaves $branch] : {}}]
+  foreach iterm $sinks {
+    set distance [vbr_pin_distance $iterm $output]
+    set worst_before [expr {max($worst_before, $distance)}]
+    if {$distance <= $reach} {
+      set worst_after [expr {max($worst_after, $distance)}]
+      continue
     }
+    set best ""
+    set best_distance $distance
+    foreach candidate $outputs {
+      if {$candidate eq $output || [dict get $sink_count $candidate] >= $leaf_limit} {
+        continue
+      }
+      set candidate_distance [vbr_pin_distance $iterm $candidate]
+      if {$candidate_distance < $best_distance} {
+        set best $candidate
+        set best_distance $candidate_distance
+      }
+    }
+    # No leaf near enough: a copy of the sink's own driver, fed from the same net, is placed at the sink
+    if {$best eq "" || $best_distance > $reach} {
+      set leaf [$output getInst]
+      set parent [[$leaf findITerm A] getNet]
+      while {[$block findInst "clock_sink_leaf_$serial"] ne "NULL"} {
+        incr serial
+      }
+      set copy [odb::dbInst_create $block [$leaf getMaster] "clock_sink_leaf_$serial"]
+      set copy_net [odb::dbNet_create $block "clock_sink_net_$serial"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $parent
+      [$copy findITerm Y] connect $copy_net
+      lassign [$iterm getAvgXY] found x y
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      set best [$copy findITerm Y]
+      set best_distance 0
+      dict set sink_count $best 0
+      dict lappend leaves $branch $best
+      lappend outputs $best
+      incr copies
+    }
+    $iterm disconnect
+    $iterm connect [$best getNet]
+    dict incr sink_count $best
+    dict incr sink_count $output -1
+    set worst_after [expr {max($worst_after, $best_distance)}]
+    incr moved
   }
 }
 utl::info FLW 971 "Clock sinks beyond [format %.0f [expr {$reach / $dbu}]] um: $moved moved, $copies new\

@@ -9,11 +9,6 @@
 
 source $::env(VBR_FLOW)/scripts/wire_rc.tcl
 
-# The clock gates hang on the builder's macro tree, whose leaves took up to 4 gates within 84 um by
-# default. In run 11 a gate's clock pin then saw 90 ps at TT after global routing, so we keep its
-# clusters as tight as the register leaves.
-set_cts_config -macro_clustering_size 4 -macro_clustering_max_diameter 25
-
 set block [ord::get_db_block]
 set ::vbr_sram_clock_pins {}
 foreach inst [$block getInsts] {
