@@ -41,8 +41,8 @@ against 1.16 for all nets over 100 um, which is why the placement estimate is fu
 Per layer
 ---------
 
-Fitted by least squares from the extracted C and R of the 5,176 signal nets of 30 um and longer,
-against their routed length per layer and their vias per cut layer (R residual 0.1%, C residual 13%).
+Fitted by least squares from the extracted C and R of the 5,107 signal nets of 30 um and longer,
+against their routed length per layer and their vias per cut layer (R residual 0.1%, C residual 20%).
 The effective value is fitted against the estimator's own global-route lengths, so it is the value
 that makes the global-route estimate match.
 
@@ -51,18 +51,19 @@ Layer  Routed / GR len  c platform       c effective  r platform       r effecti
                         (fF/um)          (fF/um)      (ohm/um)         (ohm/um)
 =====  ===============  ===============  ===========  ===============  ===============
 M2     0.62             0.185            0.171        46.2             18.3
-M3     1.07             0.154            0.203        36.3             33.5
-M4     1.14             0.189            0.230        20.3             20.5
-M5     1.08             0.172            0.216        19.3             20.4
-M6     1.11             0.176            0.197        11.9             13.2
-M7     1.19             0.147            0.207        12.5             14.9
+M3     1.07             0.154            0.202        36.3             33.5
+M4     1.14             0.189            0.232        20.3             20.5
+M5     1.08             0.172            0.219        19.3             20.5
+M6     1.11             0.176            0.196        11.9             13.2
+M7     1.19             0.147            0.208        12.5             14.9
 =====  ===============  ===============  ===========  ===============  ===============
 
 Detailed routing puts 2.2 to 2.9 times the estimator's vias on V2 to V6, and via resistance is 39 to
 52% of a long net's resistance, so each via's resistance is scaled by that count. The placement
 estimates take one value per micron of Steiner length, fitted on signal nets of 100 um and longer
-(0.241 fF/um, 35.0 ohm/um). The nets that the estimator treats as clock measured 0.1725 fF/um and
-21.3 ohm/um, close to M5's values, which the tree's plan used before. These values are in
+(0.241 fF/um, 35.0 ohm/um). The 159 nets that the estimator treats as clock measured 0.1725 fF/um and,
+after the estimator's own resistance at each pin, 28.8 ohm/um. ``scripts/fit_wire_rc`` makes the fit
+from run 10's global-route and final databases and sign-off's SS extraction, and writes
 ``flow/scripts/wire_rc.tcl``, which every stage of the flow sources after the platform's.
 
 Result on run 10
@@ -84,6 +85,10 @@ With the fitted values the global-route estimate matches the extraction on the l
 below the slew and load limits (``SLEW_MARGIN`` and ``CAP_MARGIN``), and 320 ps x 0.8 x 1.22 gives
 312 ps. The placement estimate stays up to 28% low on the slew-list nets, because their detour is a
 routing effect, so the repair after global routing must close them.
+
+The ratios above were measured with an earlier version of the fit that counted 159 clock nets as
+signal nets. Its values differed from the generated ones by under 2% on every layer and via, and by 26%
+on the placement clock-wire resistance.
 
 Not checked: the fit rests on run 10's layout alone, and the repair changes the nets it buffers. The
 clock nets come out 18% heavy after global routing with the signal-fitted layer values, which errs on
