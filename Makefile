@@ -4,6 +4,7 @@
 all: place
 
 include flow/flow.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/vbr_engine.toml
 SIGNOFF_JOBS  ?= 8
