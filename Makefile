@@ -36,6 +36,11 @@ shift-timing:
 	$(ORFS) run RUN_SCRIPT=$(VBR_ROOT)/flow/scripts/check_shift_timing.tcl RUN_LOG_NAME_STEM=shift_timing \
 		VBR_CHECK_DB=$(SHIFT_DB) VBR_CHECK_SPEF='$(SHIFT_SPEF)' VBR_CHECK_PROPAGATED=$(SHIFT_PROPAGATED)
 
+# Wall time of each flow stage
+.PHONY: stage-times
+stage-times:
+	scripts/stage_times $(FLOW_LOGS) $(ECO_LOGS)
+
 # Four-state RTL simulation: no control output unknown after reset
 .PHONY: four-state
 four-state:
@@ -99,6 +104,7 @@ signoff-run: $(FLOW_STAMPS)/eco.done
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 signoff-own: $(FLOW_STAMPS)/eco.done
+	$(MAKE) stage-times
 	$(MAKE) four-state
 	$(MAKE) scan-flush FLUSH_NETLIST=$(ECO_RESULTS)/6_final.v
 	$(MAKE) figures FIGURES_DB=$(ECO_RESULTS)/6_final.odb FIGURES_SPEF=$(ECO_RESULTS)/6_final.spef
