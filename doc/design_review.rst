@@ -7,8 +7,8 @@ requirements and the plan. Each reading hunted one kind of fault through the who
 operation, limits and mode changes, and budgets. A finding was kept only with a concrete failing case worked
 through the plan, and the plan was changed as the fix column says. No requirement was eased.
 
-Findings S1 and S2 came up after the plan was fixed. S1 changes the machine step and S2 the sign-off flow, so
-they are listed here with the same columns.
+Findings S1 to S5 came up after the plan was fixed. S1 changes the machine step, S2 the sign-off flow, S3 and
+S4 the interface specification and S5 the register port, so they are listed here with the same columns.
 
 Bench runs are named by their plusarg (``+test=...``) and run under the testbench ``tb/vbr_engine_tb.sv``.
 
@@ -148,3 +148,36 @@ Bench runs are named by their plusarg (``+test=...``) and run under the testbenc
      - ``make shift-timing`` (``flow/scripts/check_shift_timing.tcl``). On the final netlist of run 10 eco,
        with extracted parasitics and propagated clocks, all 5,167 scan flops are clocked with ``scan_en``
        free, and it passes: setup +900.2 ps at SS, hold +18.2 ps at SS and +2.3 ps at FF
+   * - S3
+     - medium
+     - No machine number travels with a beat. A core reset in mid-traffic discards the queued beats and the
+       rest of a partly taken machine, and the engine starts again at machine 0, but nothing said where the
+       network solver and the shaft model resume. A solver that offers the beat it held, or waits for the
+       missing beats of the machine it was taking, pairs every later beat with the wrong machine.
+     - The interface specification states that on a core reset both neighbours drop every beat they hold
+       or expect and restart at machine 0 with its first beat. A valid held through the reset may stay high.
+     - ``+test=reset_core`` and ``+test=reset_both`` (every stream holds a beat at the reset, with both
+       input valids held against full buffers and a machine partly taken, then every beat after the
+       restart against the model)
+   * - S4
+     - medium
+     - Clearing RUN stops the engine only at the end of the step, and the host could not tell when that
+       had happened. Parameters written right after RUN is cleared land while the step still runs, so some
+       machines use them a step early, which is the R2 case again. RUN cleared and set again within one step
+       had no stated outcome either.
+     - STATUS.RUNNING falls after the last row of slot M-1, and the host waits for it before it writes.
+       RUN set again before that row cancels the stop, with no prologue, and RUNNING stays 1.
+     - ``+test=restart`` (RUN cleared inside a step, RUNNING polled, parameters of four machines including
+       machine 0 written, restart compared beat by beat; RUN cleared and set again inside one step, with
+       RUNNING polled at 1 and the slots back to back across the step boundary)
+   * - S5
+     - medium
+     - STAGING was cleared by the core reset. A low half written before a core reset and its high half
+       written after it, for example a high-half request held across the reset and carried out afterwards,
+       wrote {``reg_wdata``, 0} into the memory word, and the host had no sign that the reset had come
+       between its two writes.
+     - STAGING has no reset. Neither reset changes it, so the two halves pair across either reset. After
+       power-up it is undefined until the host writes it.
+     - ``+test=reset_core``, ``+test=reset_cfg`` and ``+test=reset_both`` (a low half acknowledged before
+       the reset and the high half written after it, then both halves and STAGING read back against the
+       case), four-state simulation with no unknown control output after reset

@@ -217,11 +217,12 @@ CONFIG   [3:0]    ro             ``LANES``
 CONFIG   [7:4]    ro             machines M
 CONFIG   [23:8]   ro             slot cycles S
 CONFIG   [31:24]  ro             reserved, 0
-STAGING  [31:0]   rw      0      staging register
+STAGING  [31:0]   rw      none   staging register, kept through both resets
 =======  =======  ======  =====  ===============================================================
 
 CONFIG reads ``0x0000_9463`` with three lanes and ``0x0000_7084`` with four. The reset values are set by
-the core reset.
+the core reset. STAGING has no reset value. Neither reset changes it, and after power-up it is undefined
+until the host writes it.
 
 Memory words
 ------------
@@ -232,7 +233,8 @@ w has its low half [31:0] at B + 2w and its high half [63:32] at B + 2w + 1.
 A write to a low half only loads STAGING. A write to a high half writes the whole memory word, with
 ``reg_wdata`` as the high half and the current STAGING value as the low half. A read of either half reads
 the memory word and returns that half. STAGING itself is written either through address 0x0003 or by a
-low-half write, and keeps its value after a high-half write.
+low-half write, and keeps its value after a high-half write. It changes in no other way, so a low half
+written before a reset of either domain still pairs with the high half written after it.
 
 For example, to write ``0x0123_4567_89AB_CDEF`` into parameter word 5 (machine 0, word 5) the host writes
 ``0x89AB_CDEF`` to 0x180A and then ``0x0123_4567`` to 0x180B.
@@ -292,10 +294,14 @@ Clearing RUN stops the engine at the next step boundary. The engine samples RUN 
 M-1, after a prologue, and in every cycle in which it waits for the beats of machine 0. If a step is in
 progress, the engine keeps waiting for beats and finishes every machine of that step, then stops. If the
 engine is between steps (slot M-1 done, slot 0 not yet started), it stops at once. If RUN is cleared during a
-prologue, the engine stops after the prologue without running a step. STATUS.RUNNING falls after the last row of slot M-1, and
-no beat of the next step is sent. A restart always begins with a prologue and then machine 0. A host that
-needs new parameters to apply to all machines at once stops the engine, waits for STATUS.RUNNING = 0,
-writes them, and sets RUN again. Every machine then uses them from the first step after the restart.
+prologue, the engine stops after the prologue without running a step. STATUS.RUNNING falls after the last
+row of slot M-1, and no beat of the next step is sent. If the host sets RUN again before that row, the
+engine does not stop. It goes on with the next step and no prologue, and STATUS.RUNNING stays 1. CTRL.RUN
+reads back what the host wrote, so STATUS.RUNNING is what tells the host that a stop has taken effect.
+
+A restart always begins with a prologue and then machine 0. A host that needs new parameters to apply to
+all machines at once stops the engine, waits for STATUS.RUNNING = 0, writes them, and sets RUN again. Every
+machine then uses them from the first step after the restart.
 
 STATUS.STEPS counts up by one when slot M-1 of a step ends.
 
@@ -313,7 +319,8 @@ resets can be asserted in any order and overlap in any way.
 =========================  ====================================  ====================================
 engine                     stops, a slot in progress is          keeps running
                            abandoned
-CTRL, STATUS, STAGING      cleared                               kept
+CTRL, STATUS               cleared                               kept
+STAGING                    kept                                  kept
 stream input buffers       emptied, ready low                    unaffected
 stream output queues       emptied, valid low                    unaffected
 register port              requests wait, no ack                 ``reg_ack`` low, the core drops a
@@ -331,6 +338,17 @@ both domains are out of reset and a request has been carried out.
 
 A core reset that abandons a slot can leave the state words of the electrical machine and the refactor
 machine of that slot partly updated. The host reloads the state before the next start.
+
+After a core reset the streams start over. The engine discards every beat it holds, so the rest of a
+machine whose beats were partly taken never comes, and the next start begins at machine 0 of a new step.
+The network solver and the shaft model must drop every beat that they hold for the engine or expect from
+it. The first voltage beat and load torque they offer after the reset belong to machine 0, and the first
+beats they take are beat 0 and the shaft beat of machine 0. A valid held high through the reset is
+allowed. Ready stays low while the synchronized reset is asserted, so the data only has to be the beat of
+machine 0 when the reset ends. A beat that transfers in the edges before the synchronized reset asserts is
+discarded with the others. For example, if the reset comes after beat 0 of machine 3 was taken, with the
+voltage beats of machines 5 and 6 waiting, the solver offers machine 0's voltage beat next and takes
+machine 0's beat 0 next.
 
 Scan and test modes
 -------------------
@@ -372,8 +390,11 @@ order is free, either outcome can happen and the testbench must accept both.
    * - Two writes to STAGING (address 0x0003 or any low half) before a high-half write
      - The last one wins. STAGING is shared by all memories.
    * - High-half write without a preceding low-half write
-     - Writes {``reg_wdata``, STAGING} with whatever STAGING holds: the last value loaded, or 0 after a core
-       reset. Consecutive high-half writes reuse the same low half.
+     - Writes {``reg_wdata``, STAGING} with whatever STAGING holds, which is the last value loaded, also
+       through a reset of either domain. Before the first STAGING write after power-up the low half is
+       undefined. Consecutive high-half writes reuse the same low half.
+   * - Low-half write, then a reset of either domain, then the high-half write
+     - The memory word gets both halves, because STAGING keeps its value through both resets.
    * - Read of STAGING, or of a low half
      - Address 0x0003 returns STAGING. A low-half read returns the memory, never STAGING.
    * - CTRL.RUN cleared during a step
@@ -392,9 +413,10 @@ order is free, either outcome can happen and the testbench must accept both.
        again after the reset.
    * - Request that the host holds across either reset
      - Carried out once after both domains are out of reset. If the core carried it out before the reset, it
-       is carried out again. Every access gives the same result when repeated, except that a core reset
-       clears STAGING, so a repeated high-half write then writes 0 as the low half.
+       is carried out again. Every access gives the same result when repeated, because neither reset
+       changes STAGING or the memories.
    * - Stream beat offered during a core reset
-     - Not accepted. Beats that the input buffers held are discarded, as are queued output beats.
+     - Not accepted. Beats that the input buffers held are discarded, as are queued output beats. The
+       streams then start over at machine 0 (see Resets).
    * - Register port against the streams
      - The order is free. The two are asynchronous and the engine relates them only through the windows.

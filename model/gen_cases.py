@@ -49,6 +49,7 @@ class Plant:
         self.jump = {}
         self.torque_step = {}
         self.unbalance = {}
+        self.nudge = {}
 
     def drive(self, step):
         sag = 1.0
@@ -67,7 +68,10 @@ class Plant:
         for start, phase in self.unbalance.items():
             if step >= start:
                 voltages[phase] *= 0.2
-        return [quantize(v) for v in voltages] + [quantize(torque)]
+        beat = [quantize(v) for v in voltages]
+        for phase, offset in enumerate(self.nudge.get(step, (0, 0, 0))):
+            beat[phase] += offset
+        return beat + [quantize(torque)]
 
     def writes(self, number, tables):
         writes = host.memory_writes("PARAM", number * 16, host.word_pairs(oplist.PARAM_WORDS, self.params))
@@ -100,6 +104,8 @@ class Case:
         self.restart_steps = 0
         self.update = []
         self.midrun = []
+        # (step, machine, sum) that must end exactly on a rounding tie that rounds up
+        self.ties = []
 
     def init_writes(self, tables):
         writes = table_writes(tables)
@@ -119,14 +125,26 @@ class Case:
             drives.append(beat)
             return beat
 
-        net, shaft = engine.run(self.steps, drive, midrun=self.midrun)
+        remainders = {}
+
+        def note(step, machine, slot_engine):
+            for tie_step, tie_machine, name in self.ties:
+                if (step, machine) == (tie_step, tie_machine):
+                    values = slot_engine.last_values
+                    remainders[name] = (values[name] & 1, values[name + ".rem"])
+
+        net, shaft = engine.run(self.steps, drive, midrun=self.midrun, on_slot=note)
         if self.restart_steps:
             for address, data in self.update:
                 engine.reg_write(address, data)
             more_net, more_shaft = engine.run(self.restart_steps, drive, first_step=self.steps)
             net += more_net
             shaft += more_shaft
-        return arith.used, drives, net, shaft
+        for _, _, name in self.ties:
+            if remainders.get(name) != (0, -0x1000):
+                raise RuntimeError(f"{self.name}: {name} does not end on a tie that rounds up")
+        state = engine.memories["STATE"][:16 * len(self.plants)]
+        return arith.used, drives, net, shaft, state
 
     def write(self, directory, lanes):
         machines = 2 * lanes
@@ -135,9 +153,9 @@ class Case:
         if self.full_tables:
             tables = None
         else:
-            used, _, _, _ = self.simulate(lanes, None)
+            used = self.simulate(lanes, None)[0]
             tables = used
-        used, drives, net, shaft = self.simulate(lanes, tables)
+        used, drives, net, shaft, state = self.simulate(lanes, tables)
         if tables is not None and any(not used[name] <= tables[name] for name in used):
             raise RuntimeError(f"{self.name}: table words used without being loaded")
         init = self.init_writes(tables)
@@ -146,7 +164,8 @@ class Case:
         if path.exists():
             shutil.rmtree(path)
         path.mkdir(parents=True)
-        meta = [self.steps, machines, self.restart_steps, len(init), len(self.update), len(self.midrun)] + [0] * 10
+        meta = [self.steps, machines, self.restart_steps, len(init), len(self.update), len(self.midrun),
+                len(state)] + [0] * 9
         _write(path / "meta.hex", [f"{word:08x}" for word in meta])
         _write(path / "init.hex", [f"{(address << 32) | data:012x}" for address, data in init])
         _write(path / "update.hex", [f"{(address << 32) | data:012x}" for address, data in self.update])
@@ -155,6 +174,7 @@ class Case:
         _write(path / "drive.hex", [_hex_words(beat[::-1]) for beat in drives])
         _write(path / "net.hex", [_hex_words(beat[::-1]) for beat in net])
         _write(path / "shaft.hex", [_hex_words(beat[::-1]) for beat in shaft])
+        _write(path / "state.hex", [f"{word:016x}" for word in state])
         return len(init), len(drives), len(net), len(shaft)
 
 
@@ -204,7 +224,9 @@ def reset():
 def restart(machines):
     case = Case("restart", fleet(), 6)
     case.restart_steps = 6
-    for number in (1, 4, machines - 1):
+
+    # machine 0 takes new parameters too, so a restart without its prologue shows in the first slot
+    for number in (0, 1, 4, machines - 1):
         plant = case.plants[number]
         changed = dict(plant.params)
         changed["f_fc"] *= 1.5
@@ -263,18 +285,29 @@ def edges(machines):
     def zero(params):
         params.update(xq_base=0.0, xd_base=0.0, kx_q=0.0, kx_d=0.0, x0_third=0.0, minus_two_rho=0.0)
 
-    plants[1] = Plant(param_edit=tiny)
+    # the tiny pivot also takes the mirrored order, -100, -100, +120, which saturates at -128
+    def tiny_mirrored(params):
+        tiny(params)
+        order(params)
+
+    def mirrored_state(state):
+        state.update(psi_fd=-8.0, psi_kd=-8.0, i_d=-8.0)
+
+    plants[1] = Plant(param_edit=tiny_mirrored, state_edit=mirrored_state)
     plants[2] = Plant(param_edit=zero)
 
-    # angle wrap forwards and backwards across one turn
+    # angle wrap forwards and backwards across one turn, with the speed held at each limit of its word
+    # by a load torque that keeps pushing it, so that every speed write-back saturates
     def wrap_forward(state):
-        state.update(theta=1.0 - 2e-5, speed=8.0)
+        state.update(theta=1.0 - 2e-5, speed=16.0 - 1e-5)
 
     def wrap_backward(state):
-        state.update(theta=1e-5, speed=-15.0, theta_step=0.0)
+        state.update(theta=1e-5, speed=-16.0 + 1e-5, theta_step=0.0)
 
     plants[3] = Plant(state_edit=wrap_forward)
+    plants[3].torque_step = {0: -10.0}
     plants[4] = Plant(state_edit=wrap_backward, param_edit=lambda p: p.update(angle_step=0.0))
+    plants[4].torque_step = {0: 10.0}
 
     # saturation: clamp at segment 31, the most negative word, negative fluxes
     def saturated(state):
@@ -285,7 +318,14 @@ def edges(machines):
                       state_edit=lambda s: s.update(psi_md=-1.4, psi_mq=-0.9))
     # terminal short circuit, on the last machine of the step
     plants[machines - 1].sag = {2: 0.0}
-    return Case("edges", plants, 5, full_tables=False)
+    case = Case("edges", plants, 5, full_tables=False)
+
+    # The first voltage beat of machine 3 is moved by a few LSBs so that its phase b current sum ends
+    # exactly on a rounding tie, which rounds up to the even result. A carry out of the dropped product
+    # bits that comes one unit (2^-40) too low then rounds it down and changes the current and the torque.
+    plants[3].nudge = {0: (0, -53, 169)}
+    case.ties.append((0, 3, "i_b"))
+    return case
 
 
 def main():

@@ -144,7 +144,7 @@ def run_chain(ops, arith, memories, machine, values):
 
 
 class Engine:
-    """The engine as seen at its ports: memories, staging register, slots, prologue, stop and restart."""
+    """The engine as seen at its ports: memories, staging register, slots, prologue, stop, restart and resets."""
 
     def __init__(self, lanes=4, arith=None):
         self.lanes = lanes
@@ -154,7 +154,8 @@ class Engine:
         if not self.arith.exact:
             self.memories["PARAM"] = [(0.0, 0.0)] * 128
             self.memories["STATE"] = [(0.0, 0.0)] * 128
-        self.staging = 0
+        # STAGING has no reset, so it is unknown until the first write
+        self.staging = None
         self.carried = None
         self.steps = 0
 
@@ -167,6 +168,8 @@ class Engine:
         for name, base in MEMORY_BASE.items():
             if base <= address < base + 2 * MEMORY_WORDS[name]:
                 if address & 1:
+                    if self.staging is None:
+                        raise ValueError(f"high-half write to {address:#06x} before STAGING was written")
                     word = (data << 32) | self.staging
                     index = (address - base) >> 1
                     if self.arith.exact or name not in ("PARAM", "STATE"):
@@ -177,6 +180,14 @@ class Engine:
                 else:
                     self.staging = data
                 return
+
+    # resets: memories and STAGING are kept by both
+    def core_reset(self):
+        self.carried = None
+        self.steps = 0
+
+    def cfg_reset(self):
+        pass
 
     # slots
     def prologue(self):

@@ -7,29 +7,76 @@ We answered them with tests, never with RTL changes: every register-port write n
 ``reg_rdata`` is 0 in its ack cycle, every cycle checks that neither output stream runs more than its queue
 depth ahead of the other, and a new run ``+test=queues`` holds one output stream off for several slots, so
 its queue must fill exactly, and holds the network output for 40 to 320 cycles at random points to drain
-its queue through the pointer wrap.
+its queue through the pointer wrap. That left three survivors, one in the lane datapath and two in control
+logic.
 
-===============  ===================  ===================
-Draw             Eleven runs          Twelve runs
-===============  ===================  ===================
-all modules      26 of 30             29 of 30 (+1 equivalent)
-control logic    17 of 20             18 of 20
-===============  ===================  ===================
+The change that took the reset out of STAGING also moved the control draw. The STAGING write condition in
+``vbr_reg_port.sv`` is no longer drawn, and ``vbr_angle_unit.sv`` line 60 is drawn in its place.
 
-Caught now: the shaft-queue credit test in ``vbr_sequencer.sv`` line 87, a state decode in the read data of
-``vbr_reg_port.sv`` line 177, and the write and read pointer wraps of ``vbr_net_out.sv`` lines 72 and 75.
+===============  ===================  =========================  =========================
+Draw             Eleven runs          Twelve runs                Twelve runs, now
+===============  ===================  =========================  =========================
+all modules      26 of 30             29 of 30 (+1 equivalent)   30 of 30 (+1 equivalent)
+control logic    17 of 20             18 of 20                   17 of 20
+===============  ===================  =========================  =========================
 
-Three survivors remain, and each is a listed weakness of the tests:
+Lane 1 compressor bit
+---------------------
 
-- ``vbr_mac_lane.sv`` line 306, a sum bit in column 8 of lane 1's compressor tree. It only changes the carry out
-  of the 14 dropped product bits. In 200,000 random products on the lane alone 0.23% differ, always by one
-  remainder unit (2^-40) and never in the rounded result, and the workload, midrun and edges cases end with
-  identical state memories. It shows only where a write-back sits exactly on a rounding boundary.
-- ``vbr_mac_lane.sv`` line 430, which reloads lane 0's remainder register in every cycle. Every read of that
-  register in the three-lane schedule comes in the first cycle after its write-back, where both values agree.
-  Related to it, the rule that a saturated write-back leaves a zero remainder is tested on refactor sums and
-  a flux increment, but no stored integrator (flux, speed, angle) saturates in any case.
-- ``vbr_regfile.sv`` line 26, the synchronized reset in a register-file word's clock-gate enable. No word has a
-  reset value and every word is written before it is read in a slot, so the ports cannot see it.
+``vbr_mac_lane.sv`` line 306 in lane 1 turns one full adder of the first tree level in column 8 into a
+wire for its third input. The column lies in the 14 dropped product bits, so all it can change is the carry
+out of those bits, by one unit (2^-40) in about 0.6% of random products. No case had a lane 1 sum close
+enough to a rounding boundary for that unit to matter.
 
-Run on commit cdf459f with make mutants (signoff 1.6d, default draw).
+The edges case now moves the first voltage beat of machine 3 by a few LSBs (v_b by -53, v_c by +169) so
+that its phase b current, which lane 1 sums in rows 5 to 8, lands exactly on a tie that rounds up. The
+generator checks that the tie is still there whenever it writes the case. One unit less then rounds the
+current down, and the torque of that machine's first shaft beat comes out one LSB off:
+
+.. code-block:: text
+
+   30,all,caught,test=edges,"rtl/vbr_mac_lane.sv:306: 'x ^ y' stuck at 0, in the logic of
+   g_lane[1].u_lane.g_level[1].g_column[8].g_full[0].y"
+
+Note that the name is that of the adder the wrong sum feeds. The mutated adder is the second one of level
+0, whose third input is the negative flag of Booth digit 4.
+
+Saturated write-backs and the state memory
+------------------------------------------
+
+The edges case also holds the speed of machine 3 at the top of its word and that of machine 4 at the
+bottom, with a load torque that keeps pushing each one further. Every speed write-back of those machines
+saturates (0x7FFF_FFFF and 0x8000_0000 on the shaft stream), so lane 0 stores a zero remainder every step.
+Machine 1 takes the terms of machine 0's order test with the signs turned round, so the accumulator
+saturates at -128 as well. Coverage now reaches both negative saturation branches of the lane (100% of
+lines, and every branch but the scan-mode arm of the reset synchronizer).
+
+A wrong remainder of a saturated write-back never shows on the streams while the value stays at the limit.
+So every run now ends by reading the whole state memory through the register port and comparing it with
+the model's state after the last step (``state.hex`` of each case). That checks every stored remainder of
+every machine.
+
+Survivors
+---------
+
+Three mutants survive, and none of them can be seen at the ports with the three-lane schedule, so no test
+can catch them.
+
+- ``vbr_mac_lane.sv`` line 430 reloads lane 0's remainder register at every edge of the lane clock instead
+  of only at write-back. The register then follows the accumulator, which differs only once a later
+  accumulation has started. Lane 0's remainder is read in rows 38, 51 and 85 (the psi_fd, psi_kq and speed
+  remainders, each stored to state and copied to the register file), each in the first cycle in which the
+  new value is visible, five cycles after the last issue. The mutant register holds the same value then,
+  because it loaded from the same accumulator in the write-back cycle. No other row reads it.
+- ``vbr_angle_unit.sv`` line 60 reloads the wrapped angle at every edge of the unit's clock. That clock
+  runs only in the go cycle, the next two cycles and in reset, and the capture edge still loads the right
+  value. The wrapped angle is read once per slot, by the state write in row 100, three cycles after its go
+  in row 97, and no go comes between them.
+- ``vbr_regfile.sv`` line 26 drops the synchronized reset from a register-file word's clock-gate enable, so
+  the word keeps its content through a reset instead of loading port 0's data. No word has a reset value,
+  and every word is written before it is read: within a slot, or for a carried word in the slot before or
+  in the prologue that begins every start. ``model/check_schedule.py`` checks this rule by filling every
+  word that does not carry over with random data at each slot start, and every word before the prologue.
+
+Figures from ``signoff run signoff/vbr_engine.toml --only mutants -j 4`` with signoff 1.6d and the default
+draw.
