@@ -1022,7 +1022,8 @@ Figure                     Meaning
 =========================  ======================================================================
 
 Each run is one set of plusargs. Every run first loads the tables, the parameters and the state through the
-register port with the engine stopped, and reads every word back.
+register port with the engine stopped, and reads every word back. Every run ends by reading the whole
+state memory and comparing it with the model's final state.
 
 ====================================  ==================================================================
 Run                                   Checks
@@ -1031,9 +1032,12 @@ Run                                   Checks
                                       the activity for power
 ``+test=latency``                     voltage beats offered only to an idle engine, latency
 ``+test=edges``                       order-dependent saturation, tiny and zero pivots, angle wrap,
-                                      saturation segment clamp and negative fluxes
+                                      saturation segment clamp and negative fluxes, a lane 1 product
+                                      on a rounding tie, stored speed saturated at both limits
 ``+test=midrun``                      memory writes while running, landing in every phase of a slot
-``+test=restart``                     stop within a step, new parameters for several machines, restart
+``+test=restart``                     stop within a step, RUNNING polled, new parameters for several
+                                      machines including machine 0, restart; RUN cleared and set
+                                      again within one step, with the slots back to back
 ``+test=stalls``                      random valid gaps on the inputs and ready gaps on the outputs
 ``+test=stalls +case=reset``          the same on the case used by the reset runs
 ``+test=reset_core``                  core reset alone in mid-traffic, twice with different seeds
@@ -1047,6 +1051,8 @@ Run                                   Checks
 The reset runs use the minimum reset length from a random point of a run, sweep the reset start over every
 cycle of a register-port transfer, come after odd and even numbers of transfers, and make an access in the
 first cycle after the reset. After a core reset they reload the case and compare every beat again.
+A third of the resets fall between the two halves of a memory write, and half of the core resets come
+with a beat held on every stream (a machine partly taken, input valids held against full buffers).
 
 All twelve runs pass on the RTL. Each run fails on a flipped bit in an expected file or a short drive file,
 and the reset runs fail on copies of the RTL without the ready gating (R7) or without the cross-domain
@@ -1068,8 +1074,9 @@ latency      3        one beat at a time
 restart      6 + 6    stop, new parameters for several machines, restart
 midrun       10       memory writes while running, each to a machine not used in that slot or the
                       next two
-edges        5        terms +100, +100, -120 (8.0 after saturation), tiny and zero first pivots,
-                      angle wrap both ways, psi = -16.0 in segment 31, a terminal short circuit
+edges        5        terms +100, +100, -120 (8.0 after saturation) and the mirrored order, tiny and
+                      zero first pivots, angle wrap both ways, psi = -16.0 in segment 31, a terminal
+                      short circuit, a phase current on a rounding tie, speed held at +16 and -16
 reset        8        a plain run that the reset runs restart from its start
 ===========  =======  ===========================================================================
 
@@ -1081,7 +1088,7 @@ File              Contents
 ================  =============================================================================================
 ``meta.hex``      16 words of 32 bits: [0] steps before the stop (all steps if there is no stop), [1] machines
                   M, [2] steps after the restart (0 for no restart), [3] lines in ``init.hex``, [4] lines in
-                  ``update.hex``, [5] writes in ``midrun.hex``, [6..15] 0
+                  ``update.hex``, [5] writes in ``midrun.hex``, [6] lines in ``state.hex``, [7..15] 0
 ``init.hex``      register-port writes after reset with the engine stopped, one per line as
                   {addr[13:0], data[31:0]} in 12 hex digits
 ``update.hex``    writes after the stop and before the restart, same format
@@ -1093,6 +1100,7 @@ File              Contents
                   digits
 ``net.hex``       expected network beats, three lines of 24 hex digits per machine per step
 ``shaft.hex``     expected shaft beat, one line of 24 hex digits per machine per step
+``state.hex``     the state memory after the last step, one 64-bit word per line in 16 hex digits
 ================  =============================================================================================
 
 Other checks
