@@ -16,6 +16,8 @@ Run     RTL                        Stage reached            WNS (ps)  TNS    Hol
 10      three lanes, a1f98f9       global route             +0.7      0      +10.0      0             not run  57%   47,211 after global route
 10      three lanes, a1f98f9       GDS, whole sign-off      -26.8     -91.9  +2.3       0             0        57%   47,211 (10,231 um2)
 10 eco  three lanes, a1f98f9       GDS, whole sign-off      +10.5     0      +2.3       0             0        57%   47,211, 83 Vt swaps
+11      three lanes, c3b5287       global route, stopped    n/a       n/a    n/a        0             not run  59%   three trees, clock-sink pass mended
+12 eco  three lanes, c3b5287       GDS, whole sign-off      +41.0     0      +12.9      0             0        59%   51,762, no Vt swap
 ======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
 
 Up to run 6, WNS and hold are at placement with ideal clocks, hold the worst of SS and FF before the
@@ -32,5 +34,7 @@ Records:
 - ``cts_trial.rst``: run 6, the stock clock-tree stage and its hold misses.
 - ``clock_tree.rst``: runs 7 to 10, the tree from a plan, the SRAM clocks and the first global routes.
 - ``routing.rst``: run 10, detailed routing, the first whole sign-off run and the ECO.
-- ``paths.rst``: the worst setup and hold paths of both modes after the ECO.
+- ``paths.rst``: the worst setup and hold paths of both modes after run 10's ECO.
+- ``parasitics.rst``: the flow's wire estimates against run 10's extraction, and the fitted RC.
+- ``closure.rst``: run 12, each class of run 10's misses at its cause, with stage wall times.
 - ``mutants.rst``: mutation survivors and the tests that answered them.
