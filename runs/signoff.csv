@@ -4,16 +4,16 @@ vbr_engine,bench_machines_per_lane,2
 vbr_engine,bench_step_cycles,888
 vbr_engine,bench_traffic_end_ns,93863
 vbr_engine,bench_traffic_start_ns,77959
-vbr_engine,cell_area_um2,6699.42
+vbr_engine,cell_area_um2,7032.04
 vbr_engine,core_area_um2,21233.6
 vbr_engine,die_area_um2,22538.8
 vbr_engine,excepted_endpoints,1966
 vbr_engine,exceptions,16
-vbr_engine,hold_slack_ns,0.002285
+vbr_engine,hold_slack_ns,0.012886
 vbr_engine,max_delays_ns,11.111
 vbr_engine,period_ns,1.111
-vbr_engine,power_mw,36.4763
-vbr_engine,setup_slack_ns,0.010511
-vbr_engine,synth_cells,45178
+vbr_engine,power_mw,35.8694
+vbr_engine,setup_slack_ns,0.040989
+vbr_engine,synth_cells,44946
 vbr_engine,timed_endpoints,22106
-vbr_engine,wire_length_um,476367
+vbr_engine,wire_length_um,457746
