@@ -6,37 +6,53 @@ returns the 3x3 interfacing conductance and the history currents for the next st
 machine's rotor fluxes, torque, speed and angle by the trapezoidal rule. It is one flat hard macro in ASAP7
 at 900 MHz with six SRAM macros and three multiply-accumulate lanes, carrying six machines per step.
 
-![Routed design, run 10](runs/vbr_engine_routed.png)
+![Routed design, run 12](runs/vbr_engine_routed.png)
 
-The L-shaped block after routing (run 10): the SRAM row on the south edge of the long arm, the notch for
+The L-shaped block after routing (run 12): the SRAM row on the south edge of the long arm, the notch for
 the shaft model in the north-east corner, and the M5 to M9 supply grid over the logic.
 
 ## Targets and results
 
-The block is **not signed off**. The first whole `signoff run` on the routed GDS in both modes (run 10,
-after its ECO) ends in SIGNOFF OPEN, with the misses listed in `signoff/pending` and below. Figures come
-from RTL commit a1f98f9 and flow commit cb56d6a (`runs/routing.rst`).
+The block is **signed off**: a whole `signoff run` in both modes on run 12 eco ends in SIGNOFF PASS (28
+checks pass, none open). Run 12 was built from synthesis to GDS by the flow at commit 0125b6f, with no cell
+changed by its ECO stage (`runs/closure.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | at most 900 cycles a step, 2 machines a lane | 888 cycles, 2 machines a lane | bench `+test=workload` |
 | Latency without contention | at most 80 cycles | 48 cycles | bench `+test=latency` |
-| Setup at SS, 5% OCV | no negative slack | +10.5 ps (`func`, SS); -26.8 ps before the ECO | run 10 eco, sign-off |
-| Hold at SS and FF | no negative slack | +2.3 ps (FF), +18.2 ps (SS) | run 10 eco, sign-off |
-| Accumulate loop at SS, no exception | met | +121.1 ps worst lane, no exception | run 10 eco, `make figures` |
-| SLVT share | at most 25% of cells | 6.7% | run 10 eco, `make figures` |
-| Cells | about 50,000 placed | 47,211 placed, 45,178 after synthesis | run 10 |
-| Starting utilization | 54% | 54.2% of the L-shaped core from synthesis, 57.1% after routing | run 10 |
-| Clock skew, `core_clk` | at most 85 ps (specification, Timing budgets) | 53.5 ps at SS, 34.6 ps at FF; mean insertion 329.9 ps at SS | run 10 eco, `make figures` |
-| Port registers around the mean | sign-off's port skew | 16.6 ps (passes) | run 10 eco, sign-off |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, 476,367 um, no router marker | run 10 eco, sign-off |
-| Static IR drop | within 3% per rail | 0.87% (estimate: SRAM power from Liberty and the specification's figures) | run 10 eco, sign-off |
-| DRC, LVS | no error beyond a stock block's | DRC 0 markers outside the 16 rules that stock blocks break too; LVS by trace passes (the kit has no LVS deck) | run 10 eco, sign-off |
-| Bench, coverage, mutants | pass | pass (coverage in CI; mutants 29 of 30 and 18 of 20 caught, survivors in `runs/mutants.rst`) | sign-off |
+| Setup at SS, 5% OCV | no negative slack | +41.0 ps (`func`, SS), no Vt swap | run 12 eco, sign-off |
+| Hold at SS and FF | no negative slack | +12.9 ps (FF), +24.8 ps (SS) | run 12 eco, sign-off |
+| Slew, capacitance | within the Liberty limits at every corner | no pin over | run 12 eco, sign-off |
+| Clock-pin slew | at most 60 ps at TT | 34.2 ps | run 12 eco, sign-off |
+| Accumulate loop at SS, no exception | met | +148.0 ps worst lane, no exception | run 12 eco, `make figures` |
+| SLVT share | at most 25% of cells | 6.3% | run 12 eco, `make figures` |
+| Cells | about 50,000 placed | 51,762 placed, 44,946 after synthesis | run 12 |
+| Starting utilization | 54% | 54.2% of the L-shaped core from synthesis in run 10, 58.9% after routing in run 12 | runs 10 and 12 |
+| Die area | at most 22,538.8 um2 (frozen outline) | 22,539 um2 bounding box | run 12 eco, sign-off |
+| Clock skew, `core_clk` | at most 85 ps (specification, Timing budgets) | 51.1 ps at SS, 45.6 ps at FF; mean insertion 326.3 ps at SS | run 12 eco, `make figures` |
+| Port registers around the mean | sign-off's port skew | 22.5 ps at SS | run 12 eco, sign-off |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, 457,750 um, no router marker | run 12 eco, sign-off |
+| Static IR drop | within 3% per rail, shared with the chip grid | 0.86% VDD, 0.79% VSS (estimate: SRAM power from Liberty and the specification's figures) | run 12 eco, sign-off |
+| Power | | 35.9 mW on the workload at TT (estimate, same reason) | run 12 eco, sign-off |
+| DRC, LVS | no error beyond a stock block's | pass; LVS by trace (the kit has no LVS deck) | run 12 eco, sign-off |
+| Bench, coverage, mutants | pass | pass: 16 of 16 items, lines 100%, branches 99.5%, mutants 30 of 30 and 17 of 20 | run 12 eco, sign-off |
 | Scan | full scan, 8 chains | 5,167 flops on 8 chains, flushed on the final netlist | `make scan-flush` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; electrical (slew on long nets, 5 unbuffered scan outputs) and clocks (one clock pin at 67.4 ps against 60 at TT) are open. A second whole run wrote `runs/signoff.csv` with `--record`; record has not yet been judged against that file | run 10 eco |
+| Record | figures within 2% of `runs/signoff.csv` | the file was renewed from this run with `--record`; it is compared from the next run on | run 12 eco |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 12 eco |
 
 The block is flat, so there is no hierarchy to time across and no partition of its own to sign off.
+
+Checks that are skipped or limited:
+
+- `fakeram7_128x64` and `fakeram_256x64` have no layout in the kit. The GDS merge takes them as empty
+  cells, so DRC and LVS see their LEF pins only.
+- The SRAMs have typical-only timing views, used at every corner with a 10% derate, so every figure on a
+  path through an SRAM, and the power and IR drop, are estimates.
+- `flow/scripts/check_stage.tcl` checks the shift SDC without its test for unconstrained endpoints,
+  because OpenSTA passes no clock through a clock gate whose test enable is held at 1. Scan capture
+  (`scan_mode` high with `scan_en` low) is not timed.
+- The shift SDC sets no 5 fF load on the `shaft_*` outputs, which the `func` SDC does.
 
 ## RTL freeze
 
@@ -55,16 +71,18 @@ reports its own utilization (48.6%) over the core's bounding box; the figures he
 
 ## Closed and open
 
-Closed: the specification, the reference model and schedule, the full RTL at three lanes, the self-checking
-testbench (12 runs against the model), constraints for the `func` and `shift` modes, and the flow to GDS on
-the L floorplan: SRAM row, pins by edge, taps, the power grid up to the M8 and M9 mesh, scan flop swap and
-eight stitched chains, clock trees from a plan with the SRAMs on the register tree, repair at SS and FF,
-global and detailed routing, the final netlist, SPEF and GDS, and a Vt-only ECO on the routed database.
+Closed: the specification, the reference model and schedule, the full RTL at three lanes, the
+self-checking testbench (12 runs against the model, with the review cases S1 to S5), constraints for the
+`func` and `shift` modes, and the flow to GDS on the L floorplan with wire RC fitted to the extraction
+(`scripts/fit_wire_rc`), repair margins sized from run 10, clock sinks kept near their leaves, buffered scan
+outputs, and a Vt-only ECO stage on the routed database. The hand-off views (`make handoff`) and the
+integration notes (`doc/integration.rst`) are written; the notes' figures are still those of run 10 eco.
 
-Open: the misses in `signoff/pending` (slew on long nets and unbuffered scan outputs, which need buffers
-and therefore a routed ECO or a new run; one clock pin over the clock slew limit).The own scripts pass on the final netlist: scan flush, figures, four-state
-simulation and shift timing with `scan_en` free (hold +2.3 ps at FF). Timing through the SRAMs rests on their
-typical-only views with a 10% derate and is an estimate.
+Open: the routing hot spot in the crossbar (detailed routing takes 2 h 54 min), the figures of
+`doc/integration.rst` and a hand-off built from run 12, and the release run.
+
+RTL changes after the freeze at a1f98f9: STAGING keeps its content across both resets (commit c3b5287,
+review case S5 in `doc/design_review.rst`).
 
 ## Building and testing
 
