@@ -152,3 +152,12 @@ func, SS, hold        +24.8       ``u_net_in.voltage_c[27]`` to ``g_lane[0].u_la
 shift, SS, setup      +893.9      ``u_cfg_bridge.held_wdata[14]`` to ``u_reg_port.wdata_q[14]`` (crossing bound)
 shift, FF, hold       +12.9       same as ``func`` at FF
 ====================  ==========  ============================================================================
+
+Own scripts on run 12 eco
+-------------------------
+
+All pass: ``make figures`` (every key, figures above), ``make scan-flush`` (all eight chains of the final
+netlist), ``make four-state``, and ``make shift-timing`` with the flow's SPEF (hold +9.1 ps at FF, +24.8 ps
+at SS; setup +893.9 ps at SS). Each also ran its failing cases. They were run one by one on the database,
+not as one ``make signoff``: the flow ran in a fresh build folder as ``make eco``, and the whole sign-off
+run was started by hand with ``--record``.
