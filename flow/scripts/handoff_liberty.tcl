@@ -263,6 +263,31 @@ set comment "Functional mode only. Port budgets of the functional constraints co
 foreach line $driver_lines {
   eval $line
 }
+foreach line $model_lines {
+  if {[regexp {^\s*set_load\M} $line]} {
+    eval $line
+  }
+}
+read_spef $spef
+
+# Flat input timing for the check, with the constraints' drivers and loads
+# Sign-off lists the worst path of each endpoint. An input whose worst endpoint has a worse path from
+# elsewhere therefore has no figure of its own there, and the check compares it with these lines.
+foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [all_inputs]] {
+  foreach side {max min} {
+    set worst ""
+    foreach end [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      if {$worst eq "" || [$end slack] < [$worst slack]} {
+        set worst $end
+      }
+    }
+    if {$worst ne ""} {
+      puts "flat [get_full_name $port] input $side [format %.3f [expr {[$worst slack] * 1e12}]]\
+ [get_full_name [$worst pin]]"
+    }
+  }
+}
+
 set references [dict create]
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   set words [at_mean_arrival $clock]
