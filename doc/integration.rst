@@ -9,9 +9,10 @@ resets and the test controls off the south edge. The block has one supply pair, 
 and two active-low resets, and it holds every port in a flop of its own.
 
 These notes give the top level what it needs to place, power, clock and time the block. Each figure
-names the run it comes from. The present figures are from run 10 eco, the timing ECO on the routed
-database of run 10 (RTL commit a1f98f9), and they will be replaced by those of the next run. The block
-is not signed off yet (section Estimates and open checks).
+names the run it comes from. The present figures are from run 12 eco, the ECO stage on the routed
+database of run 12, built from the frozen RTL (commit a1f98f9) with the one change after the freeze
+(commit c3b5287, STAGING kept across resets). Its whole sign-off run ends in SIGNOFF PASS. Section
+Estimates and open checks lists what rests on an estimate and what was not checked.
 
 
 Outline and keep-outs
@@ -55,7 +56,7 @@ neighbouring bits of a bus on different layers. On the vertical edges they are o
 run horizontally, and on the horizontal edges on M5 and M7, which run vertically, so a top-level wire
 reaches every pin straight from outside.
 
-The table lists the 431 signal ports of run 10 eco by bus. A position is the pin centre along its edge
+The table lists the 431 signal ports of run 12 eco by bus. A position is the pin centre along its edge
 (y on a vertical edge, x on a horizontal one). Every bus runs from bit 0 at its first position to its
 highest bit at its last.
 
@@ -110,7 +111,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the six SRA
 power switch and no second domain. It is timed at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C). The grid runs from M1 and M2 rails through M5, M6 and M7 straps up to an M8 and M9 mesh, and the
 specification, section Power grid, gives every layer. The two top layers are these (from the grid script,
-positions from the database of run 10 eco):
+positions from the database of run 12 eco):
 
 .. list-table::
    :header-rows: 1
@@ -148,16 +149,16 @@ Static drops of the levels add up, and the requirements' limit of 3% of the supp
 the chip's supply to every cell. The block's share is its measured drop, and the rest is left for the
 chip grid up to the M9 pins. With 0.70 V the limit is 21.0 mV.
 
-=====  ============================================  ========================
-Rail   Block, from its M9 pins (run 10 eco)          Left for the chip grid
-=====  ============================================  ========================
-VDD    0.87%, 6.07 mV, worst at the parameter SRAM   2.13%, 14.9 mV
-VSS    0.80%, 5.59 mV, worst at the parameter SRAM   2.20%, 15.4 mV
-=====  ============================================  ========================
+=====  ====================================================  ========================
+Rail   Block, from its M9 pins (run 12 eco)                  Left for the chip grid
+=====  ====================================================  ========================
+VDD    0.86%, 6.04 mV, worst at the first sine-table SRAM    2.14%, 15.0 mV
+VSS    0.79%, 5.54 mV, worst at the parameter SRAM           2.21%, 15.5 mV
+=====  ====================================================  ========================
 
-The analysis is static, at TT, with the activity of the workload run (36.5 mW in all, about 52 mA).
+The analysis is static, at TT, with the activity of the workload run (35.9 mW in all, about 51 mA).
 The SRAMs count their Liberty power on that run plus the specification's figures (1.5 mW for each 256x64
-and 1.0 mW for each 128x64), 23.4 mW of the total. Both the drop and the current are
+and 1.0 mW for each 128x64), 23.3 mW of the total. Both the drop and the current are
 therefore estimates.
 
 
@@ -169,35 +170,42 @@ Clocks
 Both pins are on the south edge on M7, ``cfg_clk`` at x = 11.472 um and ``core_clk`` at x = 42.832 um.
 Each feeds a tree of LVT buffers inside the block. ``core_clk`` also reaches 40 clock gates and the six
 SRAM clock pins, each SRAM through a buffer of its own. Both clocks are constrained with a 50% duty
-cycle, and the least pulse-width slack is +468 ps at SS (run 10 eco).
+cycle, and the least pulse-width slack is +477 ps at SS (run 12 eco).
 
 Insertion delay is the clock arrival at the sink clock pins with extracted parasitics, with the clock pin
-driven by a ``BUFx2_ASAP7_75t_R`` as in the constraints. SS and FF come from ``make figures`` and TT
-from sign-off, both on run 10 eco.
+driven by a ``BUFx2_ASAP7_75t_R`` as in the constraints, from ``make figures`` on run 12 eco. The means
+of the registers equal sign-off's at every corner.
 
 ==========================  ======  =========  =========================  =========
 Sinks                       Corner  Count      Min, mean, max (ps)        Skew (ps)
 ==========================  ======  =========  =========================  =========
-``core_clk`` registers      SS      5,027      309.3, 329.9, 362.8        53.5
-``core_clk`` registers      TT      5,027      mean 240.1
-``core_clk`` registers      FF      5,027      177.7, 189.8, 212.3        34.6
-``core_clk`` clock gates    SS      40         161.9, 239.7, 262.7
-``core_clk`` clock gates    FF      40         90.2, 135.4, 148.6
-``core_clk`` SRAM clocks    SS      6          282.0, 315.8, 338.7
-``core_clk`` SRAM clocks    FF      6          166.7, 190.5, 213.5
-``cfg_clk`` registers       SS      140        85.5, 87.3, 89.1           3.6
-``cfg_clk`` registers       TT      140        mean 62.7
-``cfg_clk`` registers       FF      140        47.0, 48.8, 51.0           4.0
+``core_clk`` registers      SS      5,027      303.9, 326.3, 355.0        51.1
+``core_clk`` registers      TT      5,027      220.8, 238.3, 267.7        46.9
+``core_clk`` registers      FF      5,027      173.0, 189.4, 218.6        45.6
+``core_clk`` clock gates    SS      40         183.5, 235.4, 274.5
+``core_clk`` clock gates    TT      40         131.6, 168.9, 208.2
+``core_clk`` clock gates    FF      40         103.1, 132.5, 171.0
+``core_clk`` SRAM clocks    SS      6          233.9, 265.3, 308.2
+``core_clk`` SRAM clocks    TT      6          169.1, 201.5, 244.3
+``core_clk`` SRAM clocks    FF      6          133.8, 166.4, 208.6
+``cfg_clk`` registers       SS      140        100.9, 102.5, 104.1        3.2
+``cfg_clk`` registers       TT      140        72.7, 73.9, 75.1           2.4
+``cfg_clk`` registers       FF      140        56.7, 57.8, 58.8           2.1
 ==========================  ======  =========  =========================  =========
 
+The SRAM clocks arrive before the registers' mean, by 61 ps at SS, 37 ps at TT and 23 ps at FF. The clock tree aims them
+early on purpose, which gives the paths that read an SRAM more of the period (specification, section
+Clock tree).
+
 Every port budget below counts from the mean arrival at the block's registers, not from the clock pin. That
-mean is the latency that the top level balances against: 329.9 ps (SS), 240.1 ps (TT) and 189.8 ps (FF) for
-``core_clk``, and 87.3, 62.7 and 48.8 ps for ``cfg_clk``. The top-level tree should bring the clock to each
+mean is the latency that the top level balances against: 326.3 ps (SS), 238.3 ps (TT) and 189.4 ps (FF) for
+``core_clk``, and 102.5, 73.9 and 57.8 ps for ``cfg_clk``. The top-level tree should bring the clock to each
 neighbour's port flops at the same time as it reaches the block's registers, which means reaching the
 block's clock pin earlier by that latency. Any difference comes straight off the budget of one direction (a
 neighbour clocked late uses up the block's input budget and adds to its output budget by the same amount).
-The port registers of ``core_clk`` arrive within 16.6 ps of the mean at SS, 13.2 ps at TT and 12.1 ps at FF,
-against the 30 ps that the specification allows them (run 10 eco, sign-off).
+The port registers of ``core_clk`` arrive within 22.5 ps of the mean at SS, 25.4 ps at TT and 26.6 ps at FF,
+and those of ``cfg_clk`` within 1.6 ps (run 12 eco, sign-off). The specification plans for 30 ps (section
+Ports), and sign-off allows 5% of the period (55.6 ps and 250 ps).
 
 
 Port budgets
@@ -207,7 +215,7 @@ The budgets are set in ``constraints/vbr_engine.func.sdc`` as input and output d
 register arrival of the port's clock. Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the
 constraints, and every output drives 10 fF, the shaft outputs 5 fF. The specification, section Timing
 budgets, derives what each budget leaves inside the block. The slack columns are sign-off's figures in
-the ``func`` mode for run 10 eco, setup at SS and hold at FF.
+the ``func`` mode for run 12 eco, setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -223,50 +231,50 @@ the ``func`` mode for run 10 eco, setup at SS and hold at FF.
      - core_clk
      - 500, 0
      - network solver
-     - +25.6 (1)
-     - +20.4
+     - +57.6 (1)
+     - +24.5
    * - network outputs: ``net_in_ready``, ``net_out_valid``, ``net_out_data``
      - core_clk
      - 500, 0
      - network solver
-     - +340.9
-     - +54.8
+     - +333.3
+     - +41.7
    * - shaft inputs: ``shaft_in_valid``, ``shaft_in_data``, ``shaft_out_ready``
      - core_clk
      - 390, 0
      - shaft model
-     - +104.0 (2)
-     - +17.5
+     - +163.3 (2)
+     - +22.3
    * - shaft outputs: ``shaft_in_ready``, ``shaft_out_valid``, ``shaft_out_data``
      - core_clk
      - 390, 0
      - shaft model
-     - +327.7
-     - +36.1
+     - +310.1
+     - +36.8
    * - register inputs: ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - cfg_clk
      - 2000, 0
      - host
-     - +2731
-     - +10.1
+     - +2694
+     - +23.6
    * - register outputs: ``reg_ack``, ``reg_rdata``
      - cfg_clk
      - 2000, 0
      - host
-     - +2582
-     - +53.5
+     - +2668
+     - +52.2
    * - scan inputs: ``scan_in``
      - chain's clock
      - 500, 0 (chains 0 to 6), 2000, 0 (chain 7)
      - tester
-     - +348.7
-     - +13.6
+     - +320.8
+     - +19.9
    * - scan outputs: ``scan_out``
      - chain's clock
      - 500, 0 (chains 0 to 6), 2000, 0 (chain 7)
      - tester
-     - +363.2
-     - +60.0
+     - +220.5
+     - +55.8
 
 (1) ``net_out_ready`` into the write enables of the network output queue. (2) ``shaft_out_ready`` into
 the shaft output register. For inputs, sign-off lists the worst path of each endpoint, so an input
@@ -319,9 +327,8 @@ STAGING and memories       kept                                     kept
 After a core reset the network solver and the shaft model drop what they hold and start again at
 machine 0 with the first beat of a step, and the host reloads the machine state before it sets RUN. A
 request that the host holds across either reset is carried out once both domains are out of reset.
-STAGING has no reset and holds no defined value after power-up until it is written. Note that run 10
-eco is built from RTL a1f98f9, in which a core reset still clears STAGING. The change to keep it (RTL
-commit c3b5287) reaches the hand-off views with the next run.
+STAGING has no reset and holds no defined value after power-up until it is written. The hand-off views
+are built from RTL that keeps it across both resets (commit c3b5287).
 
 In shift mode the synchronizers are bypassed and the reset pins reach the flops directly. The tester
 must change them only while both clocks are stopped.
@@ -333,7 +340,7 @@ Scan
 Every flop is a scan flop, on eight chains stitched by location. Chains 0 to 6 hold the ``core_clk``
 flops and chain 7 the ``cfg_clk`` flops, so no chain changes clock. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, and both ends of every chain lie near the south edge. The lengths are from the scan flush
-of the netlist of run 10 eco.
+of the final netlist of run 12 eco (``make scan-flush``), which shifts a stream through every chain.
 
 =====  ============  ======  =========
 Chain  Clock         Flops   Inverted
@@ -362,8 +369,8 @@ Modes, gives both modes.
 Estimates and open checks
 =========================
 
-The last whole sign-off on the block (run 10 eco) ends in SIGNOFF OPEN. These figures rest on an
-estimate:
+The whole sign-off run on run 12 eco ends in SIGNOFF PASS: every check of both modes at SS, TT and FF
+passed, and nothing stands open. These figures rest on an estimate:
 
 .. list-table::
    :header-rows: 1
@@ -373,10 +380,11 @@ estimate:
      - Estimate
    * - SRAM timing
      - The kit gives ``fakeram_256x64`` and ``fakeram7_128x64`` a typical view only. It is used at every
-       corner with a 10% derate. The worst setup path of the block (+10.5 ps at SS) starts at an SRAM read.
+       corner with a 10% derate. The worst setup path of the block (+41.0 ps at SS) ends at the write data
+       of the state SRAM, and the SRAM read paths rest on the same views.
    * - SRAM power
-     - Liberty power on the workload plus the specification's 1.5 mW and 1.0 mW per macro, 23.4 mW of the
-       36.5 mW. The power and the IR drop are estimates.
+     - Liberty power on the workload plus the specification's 1.5 mW and 1.0 mW per macro, 23.3 mW of the
+       35.9 mW. The power and the IR drop are estimates.
    * - SRAM layout
      - The kit has no layout of either macro. The GDS carries both as empty cells, and DRC and LVS see
        them as their LEF pins. ``fakeram7_128x64`` has no simulation model in the kit, and every simulation
@@ -410,49 +418,91 @@ These checks did not run, or ran in part:
      - The kit has its slow corner at 100 C only. Cells that are slower at low temperature are not checked.
    * - Supply
      - IR drop is static. No dynamic drop was analysed.
-   * - Current RTL
-     - The database of run 10 eco predates RTL commit c3b5287 (STAGING kept across resets), so its
-       netlist is not the current RTL until the next run.
-   * - Record
-     - The figures that sign-off wrote to ``runs/signoff.csv`` have not been compared with a later run.
-
-These checks fail and stand in ``signoff/pending``:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Check
-     - Miss (run 10 eco)
-   * - Slew
-     - 139 pins on long data nets over the 320 ps limit at SS, worst 424.5 ps.
-   * - Scan outputs
-     - ``scan_out[0]``, ``[1]``, ``[2]``, ``[6]`` and ``[7]`` are driven by the last flop of their chain,
-       which also feeds logic, with no buffer at the port.
-   * - Clock-pin slew
-     - 67.4 ps at TT against 60 ps at ``g_lane[0].u_lane.p[31]``, a flop 46 um from its leaf buffer.
-
+   * - Flat timing at the top
+     - The block was timed alone, not inside a top level. Its least hold slack is +12.9 ps at FF, and a
+       flat analysis of the top must time hold across the block's ports again with its SPEF.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the views from the final database of the ECO into ``build/handoff/``. None of
-them is committed. A flat top-level analysis reads the kit's own cell and SRAM views beside them.
+``make handoff`` builds the views from the final database of the ECO and from sign-off's last whole run
+into ``build/handoff/``, in about 20 minutes on four threads. None of them is committed. It first checks
+that sign-off's run passed on this very database, GDS and constraints (``scripts/check_handoff_inputs``),
+and it stops at the first view whose check fails. ``build/handoff/SHA1SUMS`` lists the views. A flat
+top-level analysis reads the kit's own cell and SRAM views beside them.
 
-============  ==========================================================================================
-View          Contents
-============  ==========================================================================================
-GDS           the merged layout as sign-off checked it, with the SRAMs as empty cells
-LEF           an abstract with the L outline and the notch, every signal pin at its place and layer, the
-              M9 straps as supply pins, and obstructions over the block
-Liberty       timing models of the ``func`` mode at SS, TT and FF, with the extracted parasitics
-Netlist       the final Verilog netlist, and a second one without fill, tap and decap cells
-SPEF          sign-off's extracted parasitics, one file per corner
-SDC           ``vbr_engine.func.sdc`` and ``vbr_engine.shift.sdc``, with the clocks, the port budgets and
-              every exception with its reason
-============  ==========================================================================================
+=============================  ===================================================================
+File                           Contents
+=============================  ===================================================================
+``vbr_engine.gds``             the merged layout as sign-off checked it, with the SRAMs as empty cells
+``vbr_engine.lef``             the abstract: L outline, signal pins, M9 supply pins, obstructions
+``vbr_engine_SS.lib``, TT, FF  timing models of the ``func`` mode, late arcs
+``vbr_engine_SS_early.lib``    the same models with early clock-to-output arcs, for hold
+``vbr_engine_final.v``         the final netlist, every instance with its supply connections
+``vbr_engine.v``               the integration netlist, without tap, fill and decap cells
+``vbr_engine_SS.spef``, TT,    sign-off's extracted parasitics, one file per corner
+FF
+``vbr_engine.func.sdc``,       the block's constraints of both modes: clocks, port budgets, and every
+``vbr_engine.shift.sdc``       exception with its reason
+=============================  ===================================================================
 
-The Liberty models hold neither the shift mode nor the paths between the two clocks. The SDCs take
+Each view has a check, and each check is run once on a spoiled copy from ``tests/cases/`` within the
+same target, which must fail with the expected message:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - View
+     - Check
+     - Spoiled copy
+   * - GDS, SPEF, SDC
+     - the database, GDS and both SDCs are the files that sign-off's passing run read, by content
+     - a report of a run that read another SDC
+   * - LEF
+     - OpenROAD reads the abstract back under a top with the netlist's ports. Pin names, directions,
+       uses and shapes must equal the database's, each pin must be wired to the netlist port of its name,
+       ``SIZE`` must be the die's, each of M1 to M8 must be obstructed over at least 99% of the L with no
+       obstruction in the notch, outside the die or over a pin, and the supply pins must be on M9 alone
+     - one pin's direction changed
+   * - Netlist
+     - the integration netlist has the final netlist's ports and every instance of it but the physical
+       cells, with the same connections
+     - a tap cell left in
+   * - Liberty
+     - the block's ports timed through the model under a top, against sign-off's port slacks at the
+       same corner, within 10 ps
+     - one input's setup constraint set to -300 ps
+
+The abstract is written by the project's own script (``flow/scripts/handoff_layout.tcl``), since
+OpenROAD's abstract writer obstructs the whole bounding box, the notch included, and covers the M9 pins.
+LEF has no outline other than ``SIZE``, and the kit's technology LEF defines no overlap layer, so
+``SIZE`` is the 183.87 x 122.58 um bounding box. The L shape is given by the obstructions: M1 to M8 are
+obstructed over the L with a clearance of two tracks around each signal pin, and the notch is free on
+every layer. A placer that honours only ``SIZE`` would keep the notch empty, and the shaft model is
+placed into it by coordinates.
+
+The timing models are written by ``flow/scripts/handoff_liberty.tcl``, one corner in a session of its
+own, from the routed database with sign-off's SPEF of that corner and the ``func`` constraints. OpenROAD's
+model writer leaves out the timing derates and counts an input's driving cell into every arc of that
+input, so the models are written without the driving cells, from the input slews that those cells give,
+and every constraint and delay is timed again with the 5% derates and written in its place. A top level
+must therefore exempt the block's cell from its own derates, and take the block's drivers from its own
+netlist. Each model's comment gives the mean register arrival that the port budgets count from. The late
+clock-to-output delays are in the main model and the early ones in the ``_early`` model, which a top
+reads for its hold analysis (``read_liberty -min``).
+
+The check times every port through the model under a top that wires each port, with the budgets of the
+``func`` SDC moved from the mean register arrival to the clock pin, and compares each port's slack with
+sign-off's. Sign-off lists the worst path of each endpoint, so an output's figure there is the port's own.
+An input whose endpoint has a worse path from elsewhere has no figure of its own in that list: it is
+compared with a flat timing of the block in the session that wrote the model (the same SPEF and
+constraints), and that figure must not be better than sign-off's. The tolerance is 10 ps, for the pin
+capacitance that the model lumps where sign-off sees the port's wire, and for the interpolation between
+the model's loads.
+
+The models leave out the ``shift`` mode, the crossings between the two clocks (inside the block), and the
+reset pins, which end only in the bound to their synchronizers (section Port budgets). The SDCs take
 ``at_mean_arrival`` from the ``sdc.tcl`` of the installed ``signoff`` command, which ties each port delay
 to the mean register arrival. A top-level flow without that file can write ``-clock core_clk`` or
 ``-clock cfg_clk`` in its place and add the latency of section Clocks.

@@ -622,7 +622,9 @@ state       ``fakeram7_128x64``   ``vbr_sram_128x64``   crossbar capture (ST_LO,
 The macro pins are ``clk``, ``ce_in``, ``we_in``, ``addr_in``, ``wd_in[63:0]`` and ``rd_out[63:0]``. Read
 data appears after the edge that samples the address. Every read is captured in a register beside the
 crossbar or in its unit before it is used, which takes the SRAM access and the wire from the far end of the
-macro row out of the lane paths. The sine table is kept twice so that sin and cos come in one cycle.
+macro row out of the lane paths. The one exception in front of a capture is the saturation unit, which
+negates a segment's offset for a negative flux on the way into its capture register, so that adder stays
+in the read path; the early macro clock (section Clock tree) gives that path its margin. The sine table is kept twice so that sin and cos come in one cycle.
 
 The kit's views of these macros are typical-only abstracts, so every timing and power figure that depends
 on them is an estimate. ``fakeram7_128x64`` ships no simulation model, so the project keeps one with the
@@ -916,19 +918,25 @@ Clock tree
 Both clocks enter on the south edge, west of the macro row. Each gets one tree of large LVT buffers (BUFx12,
 BUFx8 and BUFx4) whose wires are estimated on M5. The 40 clock gates of ``core_clk`` sit on a branch of their
 own that the tree builder balances early, so that the registers behind a gate see about the same insertion
-delay as the free ones. After global routing (run 10) the 5,027 ``core_clk`` registers arrive within 44 ps
-of each other at SS (326 to 370 ps) and within 31 ps at FF, and the 140 ``cfg_clk`` registers within 3 ps.
+delay as the free ones. Leaf clusters hold at most 12 sinks within 25 um. Repair and legalization move flops
+after the tree is built, so ``flow/scripts/clock_sinks.tcl`` moves any sink that ends up more than 20 um
+from its leaf onto a nearer leaf of the same branch and depth, or onto a copy of its leaf placed beside it,
+after the tree's repair and again before global routing. With extracted parasitics (run 12 eco) the 5,027
+``core_clk`` registers arrive within 51.1 ps of each other at SS (303.9 to 355.0 ps) and within 45.6 ps at
+FF, the 140 ``cfg_clk`` registers within 3.2 ps, and the slowest clock edge at a register is 34.2 ps at TT.
 
 The SRAM clock pins are taken off the clock net before the tree is built, since the builder would give them
 a separate macro tree that it balances apart from the registers. Afterwards each macro gets a BUFx8 of its
 own, placed at the nearest cell of an inner tree net and driving the 30 to 85 um down to the clock pin at
-the foot of the macro. The net is chosen so that the macro clock arrives about 30 ps before the register mean,
-which gives the read paths into the saturation and sine logic a little more time. The write inputs have
-ample setup, and their hold is repaired like any other path.
+the foot of the macro. The net is chosen so that the macro clock aims at 100 ps before the register mean,
+which gives the read paths into the saturation and sine logic more time. In run 12 eco the macro clocks
+arrive 61 ps before the mean at SS (265.3 against 326.3 ps) and 23 ps at FF. The write inputs have ample
+setup, and their hold is repaired like any other path.
 
 After the tree the flow SDC is sourced again with ``::clock_tree_built`` set, so that the port budgets count
-from the registers' mean arrival, and setup and hold are repaired at SS and FF together with a 10 ps hold
-margin and ``scan_en`` free.
+from the registers' mean arrival, and setup and hold are repaired at SS and FF together with margins of
+25 ps for setup and 20 ps for hold and ``scan_en`` free. Run 10 showed why: its flow read +0.7 ps setup
+and +10.0 ps hold where sign-off's extraction read -26.8 ps and +2.3 ps.
 
 
 RTL freeze and outline
