@@ -499,7 +499,10 @@ An input whose endpoint has a worse path from elsewhere has no figure of its own
 compared with a flat timing of the block in the session that wrote the model (the same SPEF and
 constraints), and that figure must not be better than sign-off's. The tolerance is 10 ps, for the pin
 capacitance that the model lumps where sign-off sees the port's wire, and for the interpolation between
-the model's loads.
+the model's loads. On run 12 eco every port at SS, TT and FF came within -7.7 to +9.2 ps of its reference,
+both extremes at ``shaft_out_ready``; 9 input hold figures (6 at SS, 3 at TT) were compared with the flat
+timing. The model reads input hold up to 7.7 ps worse than sign-off and output setup up to 4.6 ps worse,
+and output hold and input setup up to 5.1 and 9.2 ps better.
 
 The models leave out the ``shift`` mode, the crossings between the two clocks (inside the block), and the
 reset pins, which end only in the bound to their synchronizers (section Port budgets). The SDCs take
