@@ -23,8 +23,6 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
-# The shaft model is adjacent, as in the func mode
-set_load 5 [get_ports shaft_*]
 
 # Scan chains: 0 to 6 on core_clk, 7 on cfg_clk
 set core_outside [at_mean_arrival core_clk]
