@@ -83,6 +83,7 @@ HANDOFF_MODEL_TOP = $(HANDOFF_ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/handoff_liber
                     VBR_HANDOFF_LEF=$(HANDOFF)/vbr_engine.lef VBR_HANDOFF_TOP=$(HANDOFF_TOP)
 HANDOFF_LIBERTY_CHECK = $(VBR_ROOT)/scripts/check_handoff_liberty
 HANDOFF_LIBERTY_CASE  = $(HANDOFF_CASES)/handoff_liberty_setup
+HANDOFF_FLAT_CASE     = $(HANDOFF_CASES)/handoff_liberty_flat
 handoff-liberty: handoff-lef
 	for corner in $(HANDOFF_CORNERS); do \
 		$(HANDOFF_SLEWS) RUN_LOG_NAME_STEM=slews_$$corner VBR_HANDOFF_CORNER=$$corner \
@@ -110,3 +111,7 @@ handoff-liberty: handoff-lef
 		--check-log $(HANDOFF_WORK)/case_liberty_setup.log --signoff $(HANDOFF_SIGNOFF)/timing/func/SS/sta.tsv \
 		> $(HANDOFF_WORK)/case_liberty_setup.out
 	grep -qF -f $(HANDOFF_LIBERTY_CASE)/expected.txt $(HANDOFF_WORK)/case_liberty_setup.out
+	! $(HANDOFF_LIBERTY_CHECK) --corner SS --model-log $(HANDOFF_FLAT_CASE)/model.log \
+		--check-log $(HANDOFF_FLAT_CASE)/check.log --signoff $(HANDOFF_FLAT_CASE)/sta.tsv \
+		> $(HANDOFF_WORK)/case_liberty_flat.out
+	grep -qF -f $(HANDOFF_FLAT_CASE)/expected.txt $(HANDOFF_WORK)/case_liberty_flat.out
