@@ -9,9 +9,10 @@ resets and the test controls off the south edge. The block has one supply pair, 
 and two active-low resets, and it holds every port in a flop of its own.
 
 These notes give the top level what it needs to place, power, clock and time the block. Each figure
-names the run it comes from. The present figures are from run 12 eco, the ECO stage on the routed
-database of run 12, built from the frozen RTL (commit a1f98f9) with the one change after the freeze
-(commit c3b5287, STAGING kept across resets). Its whole sign-off run ends in SIGNOFF PASS. Section
+names the run it comes from. The present figures are from run 13, the release run of release 1.0,
+built from a clean checkout from synthesis through the ECO stage. Its RTL is the frozen RTL (commit
+a1f98f9) with the one change after the freeze (commit c3b5287, STAGING kept across resets). Run 13
+repeats run 12 exactly, database for database, and its whole sign-off run ends in SIGNOFF PASS. Section
 Estimates and open checks lists what rests on an estimate and what was not checked.
 
 
@@ -56,7 +57,7 @@ neighbouring bits of a bus on different layers. On the vertical edges they are o
 run horizontally, and on the horizontal edges on M5 and M7, which run vertically, so a top-level wire
 reaches every pin straight from outside.
 
-The table lists the 431 signal ports of run 12 eco by bus. A position is the pin centre along its edge
+The table lists the 431 signal ports of run 13 by bus. A position is the pin centre along its edge
 (y on a vertical edge, x on a horizontal one). Every bus runs from bit 0 at its first position to its
 highest bit at its last.
 
@@ -111,7 +112,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the six SRA
 power switch and no second domain. It is timed at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C). The grid runs from M1 and M2 rails through M5, M6 and M7 straps up to an M8 and M9 mesh, and the
 specification, section Power grid, gives every layer. The two top layers are these (from the grid script,
-positions from the database of run 12 eco):
+positions from the database of run 13):
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +151,7 @@ the chip's supply to every cell. The block's share is its measured drop, and the
 chip grid up to the M9 pins. With 0.70 V the limit is 21.0 mV.
 
 =====  ====================================================  ========================
-Rail   Block, from its M9 pins (run 12 eco)                  Left for the chip grid
+Rail   Block, from its M9 pins (run 13)                      Left for the chip grid
 =====  ====================================================  ========================
 VDD    0.86%, 6.04 mV, worst at the first sine-table SRAM    2.14%, 15.0 mV
 VSS    0.79%, 5.54 mV, worst at the parameter SRAM           2.21%, 15.5 mV
@@ -170,10 +171,10 @@ Clocks
 Both pins are on the south edge on M7, ``cfg_clk`` at x = 11.472 um and ``core_clk`` at x = 42.832 um.
 Each feeds a tree of LVT buffers inside the block. ``core_clk`` also reaches 40 clock gates and the six
 SRAM clock pins, each SRAM through a buffer of its own. Both clocks are constrained with a 50% duty
-cycle, and the least pulse-width slack is +477 ps at SS (run 12 eco).
+cycle, and the least pulse-width slack is +477 ps at SS (run 13).
 
 Insertion delay is the clock arrival at the sink clock pins with extracted parasitics, with the clock pin
-driven by a ``BUFx2_ASAP7_75t_R`` as in the constraints, from ``make figures`` on run 12 eco. The means
+driven by a ``BUFx2_ASAP7_75t_R`` as in the constraints, from ``make figures`` on run 13. The means
 of the registers equal sign-off's at every corner.
 
 ==========================  ======  =========  =========================  =========
@@ -204,7 +205,7 @@ neighbour's port flops at the same time as it reaches the block's registers, whi
 block's clock pin earlier by that latency. Any difference comes straight off the budget of one direction (a
 neighbour clocked late uses up the block's input budget and adds to its output budget by the same amount).
 The port registers of ``core_clk`` arrive within 22.5 ps of the mean at SS, 25.4 ps at TT and 26.6 ps at FF,
-and those of ``cfg_clk`` within 1.6 ps (run 12 eco, sign-off). The specification plans for 30 ps (section
+and those of ``cfg_clk`` within 1.6 ps (run 13, sign-off). The specification plans for 30 ps (section
 Ports), and sign-off allows 5% of the period (55.6 ps and 250 ps).
 
 
@@ -215,7 +216,7 @@ The budgets are set in ``constraints/vbr_engine.func.sdc`` as input and output d
 register arrival of the port's clock. Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the
 constraints, and every output drives 10 fF, the shaft outputs 5 fF. The specification, section Timing
 budgets, derives what each budget leaves inside the block. The slack columns are sign-off's figures in
-the ``func`` mode for run 12 eco, setup at SS and hold at FF.
+the ``func`` mode for run 13, setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -340,7 +341,7 @@ Scan
 Every flop is a scan flop, on eight chains stitched by location. Chains 0 to 6 hold the ``core_clk``
 flops and chain 7 the ``cfg_clk`` flops, so no chain changes clock. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, and both ends of every chain lie near the south edge. The lengths are from the scan flush
-of the final netlist of run 12 eco (``make scan-flush``), which shifts a stream through every chain.
+of the final netlist of run 13 (``make scan-flush``), which shifts a stream through every chain.
 
 =====  ============  ======  =========
 Chain  Clock         Flops   Inverted
@@ -369,7 +370,7 @@ Modes, gives both modes.
 Estimates and open checks
 =========================
 
-The whole sign-off run on run 12 eco ends in SIGNOFF PASS: every check of both modes at SS, TT and FF
+The whole sign-off run on run 13 ends in SIGNOFF PASS: every check of both modes at SS, TT and FF
 passed, and nothing stands open. These figures rest on an estimate:
 
 .. list-table::
@@ -499,7 +500,7 @@ An input whose endpoint has a worse path from elsewhere has no figure of its own
 compared with a flat timing of the block in the session that wrote the model (the same SPEF and
 constraints), and that figure must not be better than sign-off's. The tolerance is 10 ps, for the pin
 capacitance that the model lumps where sign-off sees the port's wire, and for the interpolation between
-the model's loads. On run 12 eco every port at SS, TT and FF came within -7.7 to +9.2 ps of its reference,
+the model's loads. On run 13 every port at SS, TT and FF came within -7.7 to +9.2 ps of its reference,
 both extremes at ``shaft_out_ready``; 9 input hold figures (6 at SS, 3 at TT) were compared with the flat
 timing. The model reads input hold up to 7.7 ps worse than sign-off and output setup up to 4.6 ps worse,
 and output hold and input setup up to 5.1 and 9.2 ps better.

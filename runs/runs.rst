@@ -18,6 +18,7 @@ Run     RTL                        Stage reached            WNS (ps)  TNS    Hol
 10 eco  three lanes, a1f98f9       GDS, whole sign-off      +10.5     0      +2.3       0             0        57%   47,211, 83 Vt swaps
 11      three lanes, c3b5287       global route, stopped    n/a       n/a    n/a        0             not run  59%   three trees, clock-sink pass mended
 12 eco  three lanes, c3b5287       GDS, whole sign-off      +41.0     0      +12.9      0             0        59%   51,762, no Vt swap
+13 eco  three lanes, c3b5287       release, clean checkout  +41.0     0      +12.9      0             0        59%   51,762, equal to run 12
 ======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
 
 Up to run 6, WNS and hold are at placement with ideal clocks, hold the worst of SS and FF before the
@@ -37,4 +38,5 @@ Records:
 - ``paths.rst``: the worst setup and hold paths of both modes after run 10's ECO.
 - ``parasitics.rst``: the flow's wire estimates against run 10's extraction, and the fitted RC.
 - ``closure.rst``: run 12, each class of run 10's misses at its cause, with stage wall times.
+- ``release.rst``: run 13, the release run of release 1.0 from a clean checkout, with stage wall times.
 - ``mutants.rst``: mutation survivors and the tests that answered them.

@@ -6,40 +6,61 @@ returns the 3x3 interfacing conductance and the history currents for the next st
 machine's rotor fluxes, torque, speed and angle by the trapezoidal rule. It is one flat hard macro in ASAP7
 at 900 MHz with six SRAM macros and three multiply-accumulate lanes, carrying six machines per step.
 
-![Routed design, run 12](runs/vbr_engine_routed.png)
+![Routed design, runs 12 and 13](runs/vbr_engine_routed.png)
 
-The L-shaped block after routing (run 12): the SRAM row on the south edge of the long arm, the notch for
-the shaft model in the north-east corner, and the M5 to M9 supply grid over the logic.
+The L-shaped block after routing (run 12; run 13 is equal to it): the SRAM row on the south edge of the
+long arm, the notch for the shaft model in the north-east corner, and the M5 to M9 supply grid over the logic.
+
+## Release 1.0
+
+Release 1.0 is commit e500412. Its release run (run 13) built the block from a clean checkout with an
+empty `build/`: `make signoff` (synthesis to the ECO's GDS, the whole `signoff run` and the project's own
+scripts; started at 5b9cbb0, which differs from e500412 only in the hand-off target's second failing
+case), then `make
+handoff` and `signoff run signoff/vbr_engine.toml --release`. The block is **signed off**: the whole run
+and the release run both end in SIGNOFF PASS with 29 checks passed and none open. Run 13 repeats run 12
+(flow commit 0125b6f) exactly: every stage's database is equal, file for file. The record with stage
+wall times is `runs/release.rst`; the records that report the release were committed after it.
+
+`make handoff` builds the hand-off views into `build/handoff/` (none is committed): the GDS, an
+L-shaped LEF abstract, Liberty timing models of the `func` mode at SS, TT and FF (late and early), the
+final and the integration netlist, the SPEF of each corner and the SDCs of both modes. Each view has its
+own check, and each check is run once on a spoiled copy. `doc/integration.rst` is written for the
+top-level owner: outline, pins, power and IR split, clocks, port budgets, resets, scan, and what rests on
+an estimate.
 
 ## Targets and results
 
-The block is **signed off**: a whole `signoff run` in both modes on run 12 eco ends in SIGNOFF PASS (28
-checks pass, none open). Run 12 was built from synthesis to GDS by the flow at commit 0125b6f, with no cell
-changed by its ECO stage (`runs/closure.rst`).
+All figures are from the release run (run 13) unless the row says otherwise.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | at most 900 cycles a step, 2 machines a lane | 888 cycles, 2 machines a lane | bench `+test=workload` |
-| Latency without contention | at most 80 cycles | 48 cycles | bench `+test=latency` |
-| Setup at SS, 5% OCV | no negative slack | +41.0 ps (`func`, SS), no Vt swap | run 12 eco, sign-off |
-| Hold at SS and FF | no negative slack | +12.9 ps (FF), +24.8 ps (SS) | run 12 eco, sign-off |
-| Slew, capacitance | within the Liberty limits at every corner | no pin over | run 12 eco, sign-off |
-| Clock-pin slew | at most 60 ps at TT | 34.2 ps | run 12 eco, sign-off |
-| Accumulate loop at SS, no exception | met | +148.0 ps worst lane, no exception | run 12 eco, `make figures` |
-| SLVT share | at most 25% of cells | 6.3% | run 12 eco, `make figures` |
-| Cells | about 50,000 placed | 51,762 placed, 44,946 after synthesis | run 12 |
-| Starting utilization | 54% | 54.2% of the L-shaped core from synthesis in run 10, 58.9% after routing in run 12 | runs 10 and 12 |
-| Die area | at most 22,538.8 um2 (frozen outline) | 22,539 um2 bounding box | run 12 eco, sign-off |
-| Clock skew, `core_clk` | at most 85 ps (specification, Timing budgets) | 51.1 ps at SS, 45.6 ps at FF; mean insertion 326.3 ps at SS | run 12 eco, `make figures` |
-| Port registers around the mean | sign-off's port skew | 22.5 ps at SS | run 12 eco, sign-off |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, 457,750 um, no router marker | run 12 eco, sign-off |
-| Static IR drop | within 3% per rail, shared with the chip grid | 0.86% VDD, 0.79% VSS (estimate: SRAM power from Liberty and the specification's figures) | run 12 eco, sign-off |
-| Power | | 35.9 mW on the workload at TT (estimate, same reason) | run 12 eco, sign-off |
-| DRC, LVS | no error beyond a stock block's | pass; LVS by trace (the kit has no LVS deck) | run 12 eco, sign-off |
-| Bench, coverage, mutants | pass | pass: 16 of 16 items, lines 100%, branches 99.5%, mutants 30 of 30 and 17 of 20 | run 12 eco, sign-off |
+| Throughput | at most 900 cycles a step, 2 machines a lane | 888 cycles, 2 machines a lane | sign-off, bench `+test=workload` |
+| Latency without contention | at most 80 cycles | 48 cycles | sign-off, bench `+test=latency` |
+| Setup at SS, 5% OCV | no negative slack | +41.0 ps (`func`, SS), no Vt swap | sign-off |
+| Hold at SS and FF | no negative slack | +12.9 ps (FF), +24.8 ps (SS) | sign-off |
+| Slew, capacitance | within the Liberty limits at every corner | no pin over | sign-off |
+| Clock-pin slew | at most 60 ps at TT | 34.2 ps | sign-off |
+| Accumulate loop at SS, no exception | met | +148.0 ps worst lane, no exception | `make figures` |
+| SLVT share | at most 25% of cells | 6.3% | `make figures` |
+| Cells | about 50,000 placed | 51,762 placed, 44,946 after synthesis | sign-off |
+| Starting utilization | 54% | 54.2% of the L-shaped core from synthesis in run 10, 58.9% after routing | runs 10 and 13 |
+| Die area | at most 22,538.8 um2 (frozen outline) | 22,539 um2 bounding box | sign-off |
+| Clock skew, `core_clk` | at most 85 ps (specification, Timing budgets) | 51.1 ps at SS, 45.6 ps at FF; mean insertion 326.3 ps at SS | `make figures` |
+| Port registers around the mean | sign-off's port skew | 22.5 ps at SS, 26.6 ps at FF | sign-off |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, 457,746 um, no router marker | sign-off |
+| Static IR drop | within 3% per rail, shared with the chip grid | 0.86% VDD, 0.79% VSS (estimate: SRAM power from Liberty and the specification's figures) | sign-off |
+| Power | | 35.9 mW on the workload at TT (estimate, same reason) | sign-off |
+| DRC, LVS | no error beyond a stock block's | pass; LVS by trace (the kit has no LVS deck) | sign-off |
+| Bench, coverage, mutants | pass | pass: 16 of 16 items, lines 100%, branches 99.5%, mutants 30 of 30 and 17 of 20 | sign-off |
 | Scan | full scan, 8 chains | 5,167 flops on 8 chains, flushed on the final netlist | `make scan-flush` |
-| Record | figures within 2% of `runs/signoff.csv` | the file was renewed from this run with `--record`; it is compared from the next run on | run 12 eco |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | run 12 eco |
+| Record | figures within 2% of `runs/signoff.csv` | pass, 20 of 20 figures against run 12's | sign-off |
+| Hand-off views | each passes its own check | HANDOFF PASS: inputs, netlist, LEF, Liberty at SS, TT and FF (within 10 ps of sign-off's port slacks); each check fails on its spoiled copy | `make handoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and the release bars pass | sign-off, `--release` |
+
+The exit criteria of the release: sign-off passes on the block; the accumulate loop meets setup at SS with
+OCV and no timing exception (+148.0 ps); the SLVT share is at most 25% (6.3%); the sustained workload
+shows two machines per lane in each step of at most 900 cycles (888). All four are met by run 13.
 
 The block is flat, so there is no hierarchy to time across and no partition of its own to sign off.
 
@@ -52,7 +73,8 @@ Checks that are skipped or limited:
 - `flow/scripts/check_stage.tcl` checks the shift SDC without its test for unconstrained endpoints,
   because OpenSTA passes no clock through a clock gate whose test enable is held at 1. Scan capture
   (`scan_mode` high with `scan_en` low) is not timed.
-- The shift SDC sets no 5 fF load on the `shaft_*` outputs, which the `func` SDC does.
+- The Liberty models cover the `func` mode only, without the crossings between the clocks and the reset
+  pins; they agree with sign-off's port slacks within 10 ps (`doc/integration.rst`, Hand-off views).
 
 ## RTL freeze
 
@@ -73,16 +95,22 @@ reports its own utilization (48.6%) over the core's bounding box; the figures he
 
 Closed: the specification, the reference model and schedule, the full RTL at three lanes, the
 self-checking testbench (12 runs against the model, with the review cases S1 to S5), constraints for the
-`func` and `shift` modes, and the flow to GDS on the L floorplan with wire RC fitted to the extraction
+`func` and `shift` modes, the flow to GDS on the L floorplan with wire RC fitted to the extraction
 (`scripts/fit_wire_rc`), repair margins sized from run 10, clock sinks kept near their leaves, buffered scan
-outputs, and a Vt-only ECO stage on the routed database. The hand-off views (`make handoff`) and the
-integration notes (`doc/integration.rst`) are written; the notes' figures are still those of run 10 eco.
+outputs, a Vt-only ECO stage on the routed database, the hand-off views with their checks (`make
+handoff`), the integration notes, and the release run.
 
-Open: the routing hot spot in the crossbar (detailed routing takes 2 h 54 min), the figures of
-`doc/integration.rst` and a hand-off built from run 12, and the release run.
+Open, none of them a target: the routing hot spot in the crossbar (x 96 to 108 um, y 51 to 60 um), which
+keeps detailed routing at about 2 h 54 min; scan capture is not timed; the saturation unit negates an
+SRAM offset ahead of its capture register, so that read path leans on the early SRAM clock rather than on
+a register before use (specification, Memories); 4,578 hold buffers from the 20 ps hold margin; three
+mutants survive, each argued unobservable in `runs/mutants.rst`.
 
-RTL changes after the freeze at a1f98f9: STAGING keeps its content across both resets (commit c3b5287,
-review case S5 in `doc/design_review.rst`).
+RTL changes after the freeze at a1f98f9:
+
+| Commit | Change | Reason |
+|---|---|---|
+| c3b5287 | STAGING, the high half of a 64-bit register-port write, has no reset and keeps its content across both resets | review case S5 in `doc/design_review.rst`: a write held across a core reset wrote {wdata, 0} |
 
 ## Building and testing
 
@@ -93,13 +121,15 @@ The test command, which `.ci/run` calls:
 It runs the testbench, coverage, the mutation check and the flow through placement, then the floorplan
 check (and its failing case) and `signoff run --early` on the placed database.
 
-`make signoff` runs outside CI. It builds everything from a clean checkout to the ECO's GDS (`make synth`,
+`make signoff` runs outside CI (4 h 15 min in the release run, at 8 threads). It builds everything from a clean checkout to the ECO's GDS (`make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, each saving its database under `build/flow`),
 runs `signoff run` over every group and both modes, and runs the project's own scripts on the final
 netlist: `make scan-flush` (scan shift flush of every chain), `make figures` (SLVT share, cell count,
 utilization in the L, clock skew and insertion, the accumulate loop without exceptions), `make four-state`
 (Icarus, no control output unknown after reset) and `make shift-timing` (shift with `scan_en` free). Each of
-these own checks also runs a failing case of its own. Other targets: `make place-report`, `make layout-image`,
+these own checks also runs a failing case of its own. `make handoff` then builds the hand-off views from
+the ECO's database and sign-off's run into `build/handoff/` (about 17 minutes at 4 threads), each with its
+check and a failing case. Other targets: `make place-report`, `make layout-image`,
 `make routed-image`, `make bench`, `make mutants`, `make coverage`.
 
 Required tools, all installed on the build machine: the `signoff` command (the project's sign-off; only
