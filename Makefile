@@ -25,7 +25,7 @@ early: $(FLOW_STAMPS)/place.done
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Continuous integration: the RTL checks with coverage, then the flow through placement
-ci: bench mutants coverage place check-floorplan early
+ci: bench mutants coverage place check-floorplan check-modes early
 
 # Shift timing with scan_en free (design review S2); SHIFT_DB and SHIFT_SPEF select the database
 SHIFT_DB   ?= $(FLOW_RESULTS)/3_place.odb
@@ -106,6 +106,7 @@ signoff-run: $(FLOW_STAMPS)/eco.done
 signoff-own: $(FLOW_STAMPS)/eco.done
 	$(MAKE) stage-times
 	$(MAKE) four-state
+	$(MAKE) check-modes MODES_CHECK_DB=$(ECO_RESULTS)/6_final.odb
 	$(MAKE) scan-flush FLUSH_NETLIST=$(ECO_RESULTS)/6_final.v
 	$(MAKE) figures FIGURES_DB=$(ECO_RESULTS)/6_final.odb FIGURES_SPEF=$(ECO_RESULTS)/6_final.spef
 	$(MAKE) shift-timing SHIFT_DB=$(ECO_RESULTS)/6_final.odb SHIFT_PROPAGATED=1 \

@@ -22,7 +22,7 @@ FLOW_SCRIPTS = $(VBR_ROOT)/flow/scripts
 FLOW_SYNTH_INPUTS     = $(VBR_RTL) $(VBR_ROOT)/flow/config.mk \
                         $(VBR_ROOT)/flow/settings/synthesis.mk
 FLOW_FLOORPLAN_INPUTS = $(VBR_ROOT)/flow/settings/floorplan.mk \
-                        $(wildcard $(VBR_ROOT)/constraints/*.sdc) \
+                        $(addprefix $(VBR_ROOT)/constraints/,vbr_engine.flow.sdc vbr_engine.func.sdc) \
                         $(addprefix $(FLOW_SCRIPTS)/,scan_swap.tcl pins.tcl macros.tcl \
                           tapcell.tcl pdn.tcl check_stage.tcl)
 FLOW_PLACE_INPUTS     = $(VBR_ROOT)/flow/settings/placement.mk \
@@ -75,9 +75,10 @@ $(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/floorplan.done $(FLOW_STAMPS)/place.su
 	$(call flow_check,3_6,3_place.odb)
 	touch $@
 
-# Constraint, macro and supply checks on a stage's database
+# Constraint, macro and supply checks on a stage's database, with the constraints that the flow reads.
+# The test modes' constraints shape no stage and are checked by check-modes.
 define flow_check
-	for mode in flow func shift; do \
+	for mode in flow func; do \
 		$(ORFS) run RUN_SCRIPT=$(VBR_ROOT)/flow/scripts/check_stage.tcl \
 			RUN_LOG_NAME_STEM=$(1)_check_$$mode VBR_CHECK_DB=$(FLOW_RESULTS)/$(2) \
 			VBR_CHECK_SDC=$(VBR_ROOT)/constraints/vbr_engine.$$mode.sdc > /dev/null; \
@@ -85,6 +86,25 @@ define flow_check
 			{ grep -E 'FAIL|ERROR|Error' $(FLOW_LOGS)/$(1)_check_$$mode.log; exit 1; }; \
 	done
 endef
+
+# The test modes' constraints on a database (by default the placed one): every name matched, every
+# register clocked, every input delayed and no endpoint unconstrained. The failing case is release
+# 1.0's shift constraints, which held scan_en at 1 and so left the flops behind the clock gates unclocked.
+MODES_CHECK_DB   ?= $(FLOW_RESULTS)/3_place.odb
+MODES_CHECK_CASE  = $(VBR_ROOT)/tests/cases/stage_shift_gated
+MODES_CHECK = $(ORFS) run RUN_SCRIPT=$(VBR_ROOT)/flow/scripts/check_stage.tcl VBR_CHECK_DB=$(MODES_CHECK_DB)
+.PHONY: check-modes
+check-modes:
+	test -f $(MODES_CHECK_DB)
+	for mode in shift capture; do \
+		$(MODES_CHECK) RUN_LOG_NAME_STEM=check_mode_$$mode \
+			VBR_CHECK_SDC=$(VBR_ROOT)/constraints/vbr_engine.$$mode.sdc > /dev/null; \
+		grep -q 'FLW-0930' $(FLOW_LOGS)/check_mode_$$mode.log || \
+			{ grep -E 'FAIL|ERROR|Error' $(FLOW_LOGS)/check_mode_$$mode.log; exit 1; }; \
+	done
+	! $(MODES_CHECK) RUN_LOG_NAME_STEM=check_mode_case VBR_CHECK_SDC=$(MODES_CHECK_CASE)/vbr_engine.shift.sdc \
+		> /dev/null 2>&1
+	grep -qF -f $(MODES_CHECK_CASE)/expected.txt $(FLOW_LOGS)/check_mode_case.log
 
 # Floorplan and scan targets on the placed design, and the check's own failing case
 FLOOR_CHECK = $(VBR_ROOT)/scripts/check_floorplan

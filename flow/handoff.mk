@@ -8,7 +8,7 @@ HANDOFF_SIGNOFF ?= $(VBR_ROOT)/build/signoff/full
 HANDOFF         = $(VBR_ROOT)/build/handoff
 HANDOFF_WORK    = $(HANDOFF)/work
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_MODES   = func shift
+HANDOFF_MODES   = func shift capture
 HANDOFF_THREADS = 4
 HANDOFF_ORFS    = $(ORFS) NUM_CORES=$(HANDOFF_THREADS) LOG_DIR=$(HANDOFF_WORK)
 HANDOFF_CASES   = $(VBR_ROOT)/tests/cases

@@ -16,6 +16,10 @@ sdc = ["constraints/vbr_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/vbr_engine.shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/vbr_engine.capture.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 
@@ -36,22 +40,22 @@ workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
-# Functional ports in the shift mode keep the functional budgets
+# Functional ports in the tester modes keep the functional budgets
 [[timing.port]]
 name = "net_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "shaft_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 0.39]
 output_ns = [0.0, 0.39]
 
 [[timing.port]]
 name = "reg_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
@@ -64,7 +68,7 @@ output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "scan_*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 

@@ -29,13 +29,10 @@ foreach sdc $::env(VBR_CHECK_SDC) {
   read_sdc $sdc
 }
 
-# No unconstrained endpoint, unclocked register or input without a delay. OpenSTA passes no
-# clock through a clock gate whose test enable is held at 1, so the shift constraints leave the
-# gated flops unclocked and are checked for names only.
-set setup_checks {-no_clock -no_input_delay -loops -generated_clocks}
-if {![string match *shift* $::env(VBR_CHECK_SDC)]} {
-  lappend setup_checks -unconstrained_endpoints
-}
+# No unconstrained endpoint, unclocked register or input without a delay, in every mode. OpenSTA
+# passes no clock through a clock gate whose test enable is held at 1, so a mode that holds scan_en
+# at 1 leaves the gated flops unclocked and fails here.
+set setup_checks {-no_clock -no_input_delay -loops -generated_clocks -unconstrained_endpoints}
 with_output_to_variable setup_report { check_setup -verbose {*}$setup_checks }
 puts $setup_report
 if {[string match *Warning* $setup_report]} {

@@ -1,0 +1,84 @@
+# vbr_engine, scan shift mode (times in ps, loads in fF)
+source /opt/signoff/sdc.tcl
+
+# Shift mode: scan flops take SI and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+# Shift mode: the reset synchronizers are bypassed, so the tester drives the resets
+set_case_analysis 1 [get_ports scan_mode]
+
+# core_clk and cfg_clk, 100 MHz each from the tester
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
+set_clock_uncertainty -setup 150 [get_clocks cfg_clk]
+set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+
+# On-chip variation. The SRAM views are typical only and get twice the derate.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Scan chains: 0 to 6 on core_clk, 7 on cfg_clk
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$core_outside -max 2000 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 2000 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$cfg_outside -max 2000 [get_ports {scan_in[7]}]
+set_input_delay {*}$cfg_outside -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$cfg_outside -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg_outside -min 0 [get_ports {scan_out[7]}]
+
+# Functional ports keep their functional budgets, since their flops capture the scan input.
+set core_inputs [get_ports {net_in_valid net_in_data[*] net_out_ready shaft_in_valid shaft_in_data[*] shaft_out_ready}]
+set core_outputs [get_ports {net_in_ready net_out_valid net_out_data[*] shaft_in_ready shaft_out_valid shaft_out_data[*]}]
+set_input_delay {*}$core_outside -max 500 [get_ports {net_in_valid net_in_data[*] net_out_ready}]
+set_input_delay {*}$core_outside -max 390 [get_ports {shaft_in_valid shaft_in_data[*] shaft_out_ready}]
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 500 [get_ports {net_in_ready net_out_valid net_out_data[*]}]
+set_output_delay {*}$core_outside -max 390 [get_ports {shaft_in_ready shaft_out_valid shaft_out_data[*]}]
+set_output_delay {*}$core_outside -min 0 $core_outputs
+set reg_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_outputs [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$cfg_outside -max 2000 $reg_inputs
+set_input_delay {*}$cfg_outside -min 0 $reg_inputs
+set_output_delay {*}$cfg_outside -max 2000 $reg_outputs
+set_output_delay {*}$cfg_outside -min 0 $reg_outputs
+
+# Resets
+set reset_pins [get_ports {core_rst_n cfg_rst_n}]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0 [get_ports cfg_rst_n]
+
+# With the synchronizers bypassed, each reset pin reaches the flops of both domains directly. The
+# tester changes the reset pins only while both clocks are stopped, so these paths are bounded to
+# one shift period without clock latency.
+set_max_delay 10000 -ignore_clock_latency -from $reset_pins
+# Reset pins change only with the clocks stopped, so they have no hold relation to either clock
+set_false_path -hold -from $reset_pins
+
+# Crossings between core_clk and cfg_clk
+# No chain crosses between the clocks. The functional handshake paths keep their bound of one
+# core_clk period from the functional mode.
+set crossing_bound 1111
+set cfg_bundle [get_cells {u_cfg_bridge.held_* u_cfg_bridge.request_toggle*}]
+set core_return [get_cells {u_reg_port.read_data* u_reg_port.acknowledge_toggle*}]
+
+# Request toggle and held bundle into the core domain
+set_max_delay $crossing_bound -ignore_clock_latency -from $cfg_bundle -to [get_clocks core_clk]
+# The core samples the bundle only after the synchronized toggle, so hold does not apply
+set_false_path -hold -from $cfg_bundle -to [get_clocks core_clk]
+
+# Acknowledge toggle and read data into the configuration domain
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_return -to [get_clocks cfg_clk]
+# The read data is taken only after the synchronized acknowledge, so hold does not apply
+set_false_path -hold -from $core_return -to [get_clocks cfg_clk]
