@@ -78,6 +78,15 @@ scheme = "synchroniser"
 from = ["u_cfg_bridge.request_toggle", "u_reg_port.acknowledge_toggle"]
 reason = "request and acknowledge toggles of the register-port handshake, each through a two-flop synchronizer"
 
+# In the tester modes scan_mode bypasses the reset synchronizers, so each reset pin reaches the flops of
+# both domains directly; the tester changes it only with both clocks stopped (one tester period of
+# set_max_delay, no hold relation, in the tester constraints).
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizers; the tester changes the reset pins only while both clocks are stopped"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]

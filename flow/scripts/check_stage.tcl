@@ -29,12 +29,22 @@ foreach sdc $::env(VBR_CHECK_SDC) {
   read_sdc $sdc
 }
 
-# No unconstrained endpoint, unclocked register or input without a delay, in every mode. OpenSTA
-# passes no clock through a clock gate whose test enable is held at 1, so a mode that holds scan_en
-# at 1 leaves the gated flops unclocked and fails here.
+# Clocks propagated, as sign-off times them. OpenSTA then passes no clock through a clock gate whose
+# test enable is held at 1 (with ideal clocks it does), so a mode that holds scan_en at 1 leaves the
+# gated flops unclocked and fails the test below.
+set_propagated_clock [all_clocks]
+
+# No unconstrained endpoint, unclocked register or input without a delay, in every mode.
 set setup_checks {-no_clock -no_input_delay -loops -generated_clocks -unconstrained_endpoints}
-with_output_to_variable setup_report { check_setup -verbose {*}$setup_checks }
+# The report is captured here rather than by the flow's with_output_to_variable, which evaluates its
+# body in its own scope and swallows the error, so that a check_setup that fails to run fails here.
+sta::redirect_string_begin
+set setup_status [catch {check_setup -verbose {*}$setup_checks} setup_message]
+set setup_report [sta::redirect_string_end]
 puts $setup_report
+if {$setup_status} {
+  fail "check_setup did not run: $setup_message"
+}
 if {[string match *Warning* $setup_report]} {
   fail "check_setup reports missing constraints"
 }
