@@ -16,7 +16,22 @@ set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 set_input_delay {*}$cfg_outside -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
-# scan_en has an arrival for each clock. Its core_clk arrival applies to no configuration flop
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks cfg_clk]
-# and its cfg_clk arrival to no core flop: each SE pin is timed against its own clock.
-set_false_path -from [get_clocks cfg_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+# scan_en has an arrival for each clock, and each SE pin is timed against its own clock. The other
+# clock's arrival (core_clk's at a configuration flop, cfg_clk's at a core flop) is a crossing between
+# unrelated clocks: bounded to one tester period without clock latency, with no hold relation. The
+# SE pins of each domain are found by query; only scan_en reaches them.
+proc scan_enable_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "SE"} { lappend pins $pin }
+  }
+  return $pins
+}
+set cfg_scan_enables [scan_enable_pins cfg_clk]
+set core_scan_enables [scan_enable_pins core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $cfg_scan_enables
+# The configuration SE pins hold against cfg_clk's own arrival above, not against core_clk's
+set_false_path -hold -from [get_clocks core_clk] -to $cfg_scan_enables
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to $core_scan_enables
+# The core SE pins hold against core_clk's own arrival above, not against cfg_clk's
+set_false_path -hold -from [get_clocks cfg_clk] -to $core_scan_enables
