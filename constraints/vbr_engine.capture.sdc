@@ -1,10 +1,8 @@
-# vbr_engine, stuck-at scan capture mode (times in ps, loads in fF)
+# vbr_engine, stuck-at scan capture mode (times in ps, loads in fF). Read with vbr_engine.tester.sdc
+# after it: clocks at the tester's 100 MHz, derates, port budgets, resets and crossings. Capture at
+# speed (launch on capture at 900 MHz) is not timed.
 
 # Capture mode: scan flops take D, and every clock gate follows its functional enable
 set_case_analysis 0 [get_ports scan_en]
 # Capture mode: the reset synchronizers are bypassed, so the tester drives the resets
 set_case_analysis 1 [get_ports scan_mode]
-
-# Clocks at the tester's 100 MHz, derates, port budgets, resets and crossings of both tester modes.
-# Capture at speed (launch on capture at 900 MHz) is not timed.
-source [file join [file dirname [info script]] vbr_engine.tester.sdc]

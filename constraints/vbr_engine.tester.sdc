@@ -1,6 +1,6 @@
 # vbr_engine, constraints common to the tester modes shift and capture (times in ps, loads in fF).
-# Sourced by vbr_engine.shift.sdc and vbr_engine.capture.sdc after their case analysis, which the
-# clock arrivals below depend on; not a mode of its own.
+# Read after the mode's own file (vbr_engine.shift.sdc or vbr_engine.capture.sdc), whose case analysis
+# the clock arrivals below depend on; not a mode of its own.
 source /opt/signoff/sdc.tcl
 
 # core_clk and cfg_clk, 100 MHz each from the tester
@@ -80,3 +80,31 @@ set_false_path -hold -from $cfg_bundle -to [get_clocks core_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_return -to [get_clocks cfg_clk]
 # The read data is taken only after the synchronized acknowledge, so hold does not apply
 set_false_path -hold -from $core_return -to [get_clocks cfg_clk]
+
+# Scan enable. Free in shift, where it is timed into each flop's and each clock gate's SE pin from the
+# tester with the scan ports' budget, since it changes between shift and capture while the clocks run.
+# Held at 0 in capture, where these lines time nothing.
+set_input_delay {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
+set_input_delay {*}$cfg_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
+
+# scan_en has an arrival for each clock, and each SE pin is timed against its own clock. The other
+# clock's arrival (core_clk's at a configuration flop, cfg_clk's at a core flop) is a crossing between
+# unrelated clocks: bounded to one tester period without clock latency, with no hold relation. The
+# SE pins of each domain are found by query; only scan_en reaches them.
+proc scan_enable_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -data_pins] {
+    if {[get_property $pin lib_pin_name] eq "SE"} { lappend pins $pin }
+  }
+  return $pins
+}
+set cfg_scan_enables [scan_enable_pins cfg_clk]
+set core_scan_enables [scan_enable_pins core_clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to $cfg_scan_enables
+# The configuration SE pins hold against cfg_clk's own arrival above, not against core_clk's
+set_false_path -hold -from [get_clocks core_clk] -to $cfg_scan_enables
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks cfg_clk] -to $core_scan_enables
+# The core SE pins hold against core_clk's own arrival above, not against cfg_clk's
+set_false_path -hold -from [get_clocks cfg_clk] -to $core_scan_enables

@@ -92,13 +92,14 @@ endef
 # 1.0's shift constraints, which held scan_en at 1 and so left the flops behind the clock gates unclocked.
 MODES_CHECK_DB   ?= $(FLOW_RESULTS)/3_place.odb
 MODES_CHECK_CASE  = $(VBR_ROOT)/tests/cases/stage_shift_gated
+MODES_CHECK_TESTER = $(VBR_ROOT)/constraints/vbr_engine.tester.sdc
 MODES_CHECK = $(ORFS) run RUN_SCRIPT=$(VBR_ROOT)/flow/scripts/check_stage.tcl VBR_CHECK_DB=$(MODES_CHECK_DB)
 .PHONY: check-modes
 check-modes:
 	test -f $(MODES_CHECK_DB)
 	for mode in shift capture; do \
 		$(MODES_CHECK) RUN_LOG_NAME_STEM=check_mode_$$mode \
-			VBR_CHECK_SDC=$(VBR_ROOT)/constraints/vbr_engine.$$mode.sdc > /dev/null; \
+			VBR_CHECK_SDC="$(VBR_ROOT)/constraints/vbr_engine.$$mode.sdc $(MODES_CHECK_TESTER)" > /dev/null; \
 		grep -q 'FLW-0930' $(FLOW_LOGS)/check_mode_$$mode.log || \
 			{ grep -E 'FAIL|ERROR|Error' $(FLOW_LOGS)/check_mode_$$mode.log; exit 1; }; \
 	done

@@ -15,7 +15,7 @@ HANDOFF_CASES   = $(VBR_ROOT)/tests/cases
 HANDOFF_CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
 HANDOFF_TOP     = $(HANDOFF_WORK)/handoff_top.v
 
-HANDOFF_SDCS   = $(foreach mode,$(HANDOFF_MODES),$(VBR_ROOT)/constraints/vbr_engine.$(mode).sdc)
+HANDOFF_SDCS   = $(foreach mode,$(HANDOFF_MODES) tester,$(VBR_ROOT)/constraints/vbr_engine.$(mode).sdc)
 HANDOFF_INPUTS = $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_SDCS) $(HANDOFF_SIGNOFF)/report.json \
                  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SIGNOFF)/parasitics/$(corner).spef \
                    $(HANDOFF_SIGNOFF)/timing/func/$(corner)/sta.tsv)
@@ -40,7 +40,7 @@ handoff-copies:
 	grep -qF -f $(HANDOFF_INPUTS_CASE)/expected.txt $(HANDOFF_WORK)/case_inputs_stale.out
 	cp $(HANDOFF_GDS) $(HANDOFF)/vbr_engine.gds
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SIGNOFF)/parasitics/$(corner).spef $(HANDOFF)/vbr_engine_$(corner).spef;)
-	$(foreach mode,$(HANDOFF_MODES),cp $(VBR_ROOT)/constraints/vbr_engine.$(mode).sdc $(HANDOFF)/vbr_engine.$(mode).sdc;)
+	$(foreach sdc,$(HANDOFF_SDCS),cp $(sdc) $(HANDOFF)/$(notdir $(sdc));)
 
 # Abstract and netlists from the database
 handoff-layout: handoff-copies

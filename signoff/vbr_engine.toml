@@ -14,11 +14,11 @@ sdc = ["constraints/vbr_engine.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/vbr_engine.shift.sdc"]
+sdc = ["constraints/vbr_engine.shift.sdc", "constraints/vbr_engine.tester.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/vbr_engine.capture.sdc"]
+sdc = ["constraints/vbr_engine.capture.sdc", "constraints/vbr_engine.tester.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
