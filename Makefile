@@ -27,15 +27,6 @@ early: $(FLOW_STAMPS)/place.done
 # Continuous integration: the RTL checks with coverage, then the flow through placement
 ci: bench mutants coverage place check-floorplan check-modes early
 
-# Shift timing with scan_en free (design review S2); SHIFT_DB and SHIFT_SPEF select the database
-SHIFT_DB   ?= $(FLOW_RESULTS)/3_place.odb
-SHIFT_SPEF ?=
-SHIFT_PROPAGATED ?= 0
-.PHONY: shift-timing
-shift-timing:
-	$(ORFS) run RUN_SCRIPT=$(VBR_ROOT)/flow/scripts/check_shift_timing.tcl RUN_LOG_NAME_STEM=shift_timing \
-		VBR_CHECK_DB=$(SHIFT_DB) VBR_CHECK_SPEF='$(SHIFT_SPEF)' VBR_CHECK_PROPAGATED=$(SHIFT_PROPAGATED)
-
 # Wall time of each flow stage
 .PHONY: stage-times
 stage-times:
@@ -109,5 +100,3 @@ signoff-own: $(FLOW_STAMPS)/eco.done
 	$(MAKE) check-modes MODES_CHECK_DB=$(ECO_RESULTS)/6_final.odb
 	$(MAKE) scan-flush FLUSH_NETLIST=$(ECO_RESULTS)/6_final.v
 	$(MAKE) figures FIGURES_DB=$(ECO_RESULTS)/6_final.odb FIGURES_SPEF=$(ECO_RESULTS)/6_final.spef
-	$(MAKE) shift-timing SHIFT_DB=$(ECO_RESULTS)/6_final.odb SHIFT_PROPAGATED=1 \
-		SHIFT_SPEF='slow $(ECO_RESULTS)/6_final.spef fast $(ECO_RESULTS)/6_final.spef'

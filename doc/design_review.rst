@@ -7,8 +7,9 @@ requirements and the plan. Each reading hunted one kind of fault through the who
 operation, limits and mode changes, and budgets. A finding was kept only with a concrete failing case worked
 through the plan, and the plan was changed as the fix column says. No requirement was eased.
 
-Findings S1 to S5 came up after the plan was fixed. S1 changes the machine step, S2 the sign-off flow, S3 and
-S4 the interface specification and S5 the register port, so they are listed here with the same columns.
+Findings S1 to S6 came up after the plan was fixed. S1 changes the machine step, S2 and S6 the sign-off
+flow, S3 and S4 the interface specification and S5 the register port, so they are listed here with the
+same columns.
 
 Bench runs are named by their plusarg (``+test=...``) and run under the testbench ``tb/vbr_engine_tb.sv``.
 
@@ -93,8 +94,13 @@ Bench runs are named by their plusarg (``+test=...``) and run under the testbenc
      - In shift mode ``scan_en`` holds every ICG test enable at 1 and OpenSTA passes no clock through such a
        gate. The lanes, register file words and units behind gates would be untimed in shift and get no hold
        repair, while sign-off times them at FF.
-     - The flow's SDC leaves ``scan_en`` free. The sign-off SDC of each mode sets it by case analysis.
-     - sign-off hold in ``shift`` at SS and FF, scan shift simulation through every chain
+     - The flow's SDC leaves ``scan_en`` free, and so does the sign-off SDC of the ``shift`` mode since
+       release 1.0.1. Release 1.0's shift SDC held it at 1 by case analysis, which left the gated flops
+       unclocked at sign-off too (row S6). The ``func`` and ``capture`` SDCs hold it at 0.
+     - sign-off setup and hold in ``shift`` at SS and FF over every chain (since release 1.0.1; in release
+       1.0 they covered only the flops outside the clock gates), ``make check-modes`` (no unconstrained
+       endpoint in ``shift`` or ``capture``), scan shift simulation through every chain (``make
+       scan-flush``)
    * - R10
      - medium
      - With three lanes, six slots of 150 cycles fill the 900-cycle step exactly, and one turnaround cycle
@@ -145,9 +151,11 @@ Bench runs are named by their plusarg (``+test=...``) and run under the testbenc
        ``scan_en`` free, but nothing checks those paths again after routing.
      - A project script times shift on the final netlist with parasitics and ``scan_en`` free, setup and
        hold at SS and FF, and fails on any violation or unclocked scan flop.
-     - ``make shift-timing`` (``flow/scripts/check_shift_timing.tcl``). On the final netlist of run 10 eco,
-       with extracted parasitics and propagated clocks, all 5,167 scan flops are clocked with ``scan_en``
-       free, and it passes: setup +900.2 ps at SS, hold +18.2 ps at SS and +2.3 ps at FF
+     - sign-off's own ``shift`` mode since release 1.0.1, which leaves ``scan_en`` free (row S6): setup and
+       hold at SS, TT and FF over every scan input, data input and SE pin. Before it, ``make shift-timing``
+       (a project script, retired in release 1.0.1) timed shift on the final netlist with the flow's
+       parasitics and ``scan_en`` free; on run 10 eco it passed with setup +900.2 ps at SS and hold +18.2 ps
+       at SS and +2.3 ps at FF
    * - S3
      - medium
      - No machine number travels with a beat. A core reset in mid-traffic discards the queued beats and the
@@ -181,3 +189,20 @@ Bench runs are named by their plusarg (``+test=...``) and run under the testbenc
      - ``+test=reset_core``, ``+test=reset_cfg`` and ``+test=reset_both`` (a low half acknowledged before
        the reset and the high half written after it, then both halves and STAGING read back against the
        case), four-state simulation with no unknown control output after reset
+   * - S6
+     - medium
+     - Release 1.0's ``shift`` SDC held ``scan_en`` at 1 by case analysis, so sign-off's shift analysis,
+       with clocks propagated, passed no clock through any clock gate: 4,534 endpoints had no clock (3,181
+       scan inputs, 1,350 data inputs and three scan outputs). The scan hops behind the gates were still
+       timed for hold in the ``func`` mode, whose SI checks the Liberty keeps with ``scan_en`` low, but the
+       scan enable itself was timed into no SE pin in any mode, and scan capture was not timed. The flow's
+       stage check skipped its unconstrained-endpoint test for the shift SDC, and its ``check_setup`` test
+       read an empty report in every mode: the flow's ``with_output_to_variable`` evaluated it out of scope
+       and swallowed the error.
+     - The ``shift`` SDC leaves ``scan_en`` free, timed from the tester with the scan ports' budget into
+       every SE pin against that pin's own clock. A ``capture`` mode holds ``scan_en`` at 0 and
+       ``scan_mode`` at 1 with both clocks at 100 MHz. The stage check captures ``check_setup`` itself,
+       propagates the clocks and runs its unconstrained-endpoint test in every mode.
+     - sign-off setup and hold in ``shift`` and ``capture`` at SS, TT and FF (run 14: shift hold +5.3 ps
+       at FF, at ``scan_en`` into a clock gate's SE pin); ``make check-modes``, whose failing case is
+       release 1.0's shift SDC (``tests/cases/stage_shift_gated``, 4,534 unconstrained endpoints)

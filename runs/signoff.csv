@@ -7,13 +7,13 @@ vbr_engine,bench_traffic_start_ns,77959
 vbr_engine,cell_area_um2,7032.04
 vbr_engine,core_area_um2,21233.6
 vbr_engine,die_area_um2,22538.8
-vbr_engine,excepted_endpoints,1966
-vbr_engine,exceptions,16
-vbr_engine,hold_slack_ns,0.012886
+vbr_engine,excepted_endpoints,14096
+vbr_engine,exceptions,21
+vbr_engine,hold_slack_ns,0.005256
 vbr_engine,max_delays_ns,11.111
 vbr_engine,period_ns,1.111
 vbr_engine,power_mw,35.8694
 vbr_engine,setup_slack_ns,0.040989
 vbr_engine,synth_cells,44946
-vbr_engine,timed_endpoints,22106
+vbr_engine,timed_endpoints,38366
 vbr_engine,wire_length_um,457746

@@ -126,7 +126,7 @@ check (and its failing case) and `signoff run --early` on the placed database.
 runs `signoff run` over every group and both modes, and runs the project's own scripts on the final
 netlist: `make scan-flush` (scan shift flush of every chain), `make figures` (SLVT share, cell count,
 utilization in the L, clock skew and insertion, the accumulate loop without exceptions), `make four-state`
-(Icarus, no control output unknown after reset) and `make shift-timing` (shift with `scan_en` free). Each of
+(Icarus, no control output unknown after reset) and `make check-modes` (the `shift` and `capture` constraints on the final database). Each of
 these own checks also runs a failing case of its own. `make handoff` then builds the hand-off views from
 the ECO's database and sign-off's run into `build/handoff/` (about 17 minutes at 4 threads), each with its
 check and a failing case. Other targets: `make place-report`, `make layout-image`,
