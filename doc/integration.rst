@@ -9,11 +9,14 @@ resets and the test controls off the south edge. The block has one supply pair, 
 and two active-low resets, and it holds every port in a flop of its own.
 
 These notes give the top level what it needs to place, power, clock and time the block. Each figure
-names the run it comes from. The present figures are from run 13, the release run of release 1.0,
+names the run it comes from. The layout figures are from run 13, the release run of release 1.0,
 built from a clean checkout from synthesis through the ECO stage. Its RTL is the frozen RTL (commit
 a1f98f9) with the one change after the freeze (commit c3b5287, STAGING kept across resets). Run 13
-repeats run 12 exactly, database for database, and its whole sign-off run ends in SIGNOFF PASS. Section
-Estimates and open checks lists what rests on an estimate and what was not checked.
+repeats run 12 exactly, database for database, and its whole sign-off run ends in SIGNOFF PASS.
+Release 1.0.1 (run 14, also from a clean checkout) changed only the constraints of the tester modes and
+built the same layout again: every sign-off figure of the layout (cells, wire, setup, power, skew) equals
+run 13's, and the scan-mode figures in section Scan and the hand-off check in section Hand-off views are
+run 14's. Section Estimates and open checks lists what rests on an estimate and what was not checked.
 
 
 Outline and keep-outs
@@ -293,13 +296,17 @@ room, and the network solver must keep that input within its 500 ps.
 
 The reset pins are synchronized inside, and the top level may drive them from either clock or from
 neither. Each pin is bounded to 1111 ps to the first synchronizer stage in both domains, with no hold
-check. ``scan_en`` and ``scan_mode`` are static in each mode and are held by case analysis. Every other
+check. ``scan_mode`` is static in each mode and is held by case analysis, and so is ``scan_en`` in the
+``func`` and ``capture`` modes. Every other
 port belongs to the one clock of the table, and the only crossings between the two clocks are the
 register port's, inside the block. The top level must drive and take each port in the domain of its own
 clock.
 
-In shift mode the scan ports have 2.0 ns against the clock of their chain, and the functional ports keep
-their functional budgets (``constraints/vbr_engine.shift.sdc``).
+In the tester modes (``shift`` and ``capture``) the scan ports have 2.0 ns against the clock of their chain,
+and the functional ports keep their functional budgets (``constraints/vbr_engine.tester.sdc``). In
+``shift``, ``scan_en`` has the same 2.0 ns against each clock and is timed into every SE pin against
+that pin's own clock; its arrival for the other clock is bounded to one tester period without clock
+latency.
 
 
 Resets
@@ -331,8 +338,8 @@ request that the host holds across either reset is carried out once both domains
 STAGING has no reset and holds no defined value after power-up until it is written. The hand-off views
 are built from RTL that keeps it across both resets (commit c3b5287).
 
-In shift mode the synchronizers are bypassed and the reset pins reach the flops directly. The tester
-must change them only while both clocks are stopped.
+In the tester modes the synchronizers are bypassed and the reset pins reach the flops directly. The
+tester must change them only while both clocks are stopped.
 
 
 Scan
@@ -363,15 +370,28 @@ and the test patterns must allow for it.
 
 Shift runs both clocks at 10 ns (100 MHz) from the tester, with ``scan_en`` and ``scan_mode`` high.
 ``scan_en`` selects the scan input of every flop and opens every clock gate. ``scan_mode`` bypasses the
-reset synchronizers. In functional operation both pins must be held low. The specification, section
-Modes, gives both modes.
+reset synchronizers. Stuck-at capture runs both clocks at 10 ns with ``scan_en`` low and ``scan_mode``
+high: every flop takes its data input and every clock gate follows its functional enable. In functional
+operation both pins must be held low. The specification, section Modes, gives the three modes.
+
+Sign-off times both tester modes at SS, TT and FF with every scan flop clocked (release 1.0.1, run 14):
+
+=========  ======================  ======================  ======================================
+Mode       Setup, SS               Hold, SS / FF           Worst hold endpoint at FF
+=========  ======================  ======================  ======================================
+shift      +893.9 ps               +14.8 / +5.3 ps         ``scan_en`` into a register-file word's
+                                                           clock gate (SE)
+capture    +893.9 ps               +24.8 / +12.9 ps        a scan hop into a register-file word (SI)
+=========  ======================  ======================  ======================================
+
+Capture at speed (launch on capture at 900 MHz) is not timed; a transition-fault test needs it first.
 
 
 Estimates and open checks
 =========================
 
 The whole sign-off run on run 13 ends in SIGNOFF PASS: every check of both modes at SS, TT and FF
-passed, and nothing stands open. These figures rest on an estimate:
+passed, and nothing stands open. So does run 14's, in all three modes. These figures rest on an estimate:
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +463,10 @@ File                           Contents
 ``vbr_engine.v``               the integration netlist, without tap, fill and decap cells
 ``vbr_engine_SS.spef``, TT,    sign-off's extracted parasitics, one file per corner
 FF
-``vbr_engine.func.sdc``,       the block's constraints of both modes: clocks, port budgets, and every
-``vbr_engine.shift.sdc``       exception with its reason
+``vbr_engine.func.sdc``        the block's constraints of each mode: clocks, port budgets, and every
+``vbr_engine.shift.sdc``,      exception with its reason. A tester mode reads its own file (case
+``vbr_engine.capture.sdc``,    analysis) and then ``vbr_engine.tester.sdc``
+``vbr_engine.tester.sdc``
 =============================  ===================================================================
 
 Each view has a check, and each check is run once on a spoiled copy from ``tests/cases/`` within the
@@ -458,7 +480,7 @@ same target, which must fail with the expected message:
      - Check
      - Spoiled copy
    * - GDS, SPEF, SDC
-     - the database, GDS and both SDCs are the files that sign-off's passing run read, by content
+     - the database, GDS and the SDCs are the files that sign-off's passing run read, by content
      - a report of a run that read another SDC
    * - LEF
      - OpenROAD reads the abstract back under a top with the netlist's ports. Pin names, directions,
@@ -503,9 +525,11 @@ capacitance that the model lumps where sign-off sees the port's wire, and for th
 the model's loads. On run 13 every port at SS, TT and FF came within -7.7 to +9.2 ps of its reference,
 both extremes at ``shaft_out_ready``; 9 input hold figures (6 at SS, 3 at TT) were compared with the flat
 timing. The model reads input hold up to 7.7 ps worse than sign-off and output setup up to 4.6 ps worse,
-and output hold and input setup up to 5.1 and 9.2 ps better.
+and output hold and input setup up to 5.1 and 9.2 ps better. On run 14 (release 1.0.1, the same layout)
+``make handoff`` passed again with the same range, -7.7 to +9.2 ps, and wrote 17 views (the SDCs of three
+modes and the tester modes' shared file among them).
 
-The models leave out the ``shift`` mode, the crossings between the two clocks (inside the block), and the
+The models leave out the ``shift`` and ``capture`` modes, the crossings between the two clocks (inside the block), and the
 reset pins, which end only in the bound to their synchronizers (section Port budgets). The SDCs take
 ``at_mean_arrival`` from the ``sdc.tcl`` of the installed ``signoff`` command, which ties each port delay
 to the mean register arrival. A top-level flow without that file can write ``-clock core_clk`` or

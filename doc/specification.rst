@@ -728,6 +728,9 @@ func     ``core_clk`` 1.111 ns,           0, 0                   normal operatio
          ``cfg_clk`` 5.0 ns
 shift    both 10 ns from the tester       1, 1                   scan chains shift, every clock gate
                                                                  open, reset synchronizers bypassed
+capture  both 10 ns from the tester       0, 1                   stuck-at capture: flops take D, clock
+                                                                 gates follow their enables, reset
+                                                                 synchronizers bypassed
 =======  ===============================  =====================  ======================================
 
 Every flop is scanned. The flow swaps each flop for the kit's scan flop and stitches eight chains by
@@ -735,12 +738,15 @@ location with its own script, because the kit's scan flop has only an inverted o
 reset. Chains 0 to 6 hold the core domain and chain 7 the configuration domain, so no chain changes clock.
 The first stage of every synchronizer is stitched directly before the flop that it feeds.
 
-The sign-off constraints are ``constraints/vbr_engine.func.sdc`` and ``constraints/vbr_engine.shift.sdc``,
-and the flow uses ``constraints/vbr_engine.flow.sdc``. OpenSTA passes no clock edge through an ICG whose test
-enable is held at 1. The flow's own constraints therefore leave ``scan_en`` free, so the shift paths behind the gates are timed and get hold repair, while
-the sign-off constraints of each mode set it by case analysis. Because sign-off then no longer sees those
-paths in shift, a project script times shift on the routed netlist with parasitics and ``scan_en`` free,
-for setup and hold at SS and FF, and fails on any violation or unclocked scan flop.
+The sign-off constraints are ``constraints/vbr_engine.func.sdc`` for ``func``, and for the two tester modes
+``constraints/vbr_engine.shift.sdc`` or ``constraints/vbr_engine.capture.sdc`` (each holding the mode's case
+analysis) read before ``constraints/vbr_engine.tester.sdc`` (clocks, budgets, resets, crossings and the scan
+enable's timing); the flow uses ``constraints/vbr_engine.flow.sdc``. OpenSTA passes no clock edge through an
+ICG whose test enable is held at 1, so neither the flow's constraints nor the ``shift`` mode's hold
+``scan_en`` at 1: it is left free, the shift paths behind the gates are timed and get hold repair, and
+``scan_en`` itself is timed from the tester into every flop's and clock gate's SE pin against that pin's own
+clock, with the scan ports' 2.0 ns budget. The ``func`` and ``capture`` modes hold it at 0. Capture at
+speed (launch on capture at 900 MHz) is not timed.
 
 
 Timing budgets

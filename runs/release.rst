@@ -1,5 +1,10 @@
+Release runs
+============
+
+Run 13 is the release run of release 1.0, run 14 that of release 1.0.1 (section Run 14 below).
+
 Release run (run 13)
-====================
+--------------------
 
 Release 1.0 was built in one pass from a clean checkout with an empty ``build/`` folder on this machine:
 ``make signoff`` at commit 5b9cbb0 (synthesis to the ECO's GDS, the whole ``signoff run`` and the own
@@ -14,7 +19,7 @@ both read the same database, and neither writes into the other's folder. It bega
 UTC; ``make handoff`` ran 19:44 to 20:05, after the whole run had passed.
 
 Run 13 repeats run 12
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Run 13 used the RTL, constraints and flow of run 12 (commit 0125b6f; no flow input has changed since),
 and every stage's database came out equal to run 12's, byte for byte, from ``1_2_yosys.v`` and
@@ -26,7 +31,7 @@ time (8.8 s against 5.1 s). The figures of run 12 in ``closure.rst`` therefore h
 layout picture ``vbr_engine_routed.png`` shows both.
 
 Stage wall times
-----------------
+~~~~~~~~~~~~~~~~
 
 From ``make stage-times`` in the release run, in seconds. Detailed routing took 1,375 s longer than in run
 12 (10,441 s), with the same 13 passes and the same result, because other work shared the machine during
@@ -50,7 +55,7 @@ total               13,476
 min of the whole ``signoff run`` at 8 jobs, and the own scripts.
 
 Sign-off
---------
+~~~~~~~~
 
 The whole run of ``make signoff`` (``build/signoff/full``, 8 jobs)::
 
@@ -73,7 +78,7 @@ Main figures: setup +41.0 ps (``func``, SS), hold +12.9 ps (FF) and +24.8 ps (SS
 cycles a step with 2 machines a lane, lines 100% and branches 99.48%, mutants 30 of 30 and 17 of 20.
 
 Own scripts
------------
+~~~~~~~~~~~
 
 All ran inside ``make signoff`` on the ECO's database and passed, each with its failing cases:
 
@@ -86,10 +91,83 @@ All ran inside ``make signoff`` on the ECO's database and passed, each with its 
   and +9.1 ps (FF).
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` (4 threads, 20 min 18 s) ended ``HANDOFF PASS``: inputs as sign-off checked them,
 netlist, LEF read-back and the Liberty models at SS, TT and FF each passed, and each check failed on its
 spoiled copy. The models' port slacks came within -7.7 to +9.2 ps of their references at every corner
 (tolerance 10 ps), the same figures as the trial on run 12. ``build/handoff/SHA1SUMS`` lists the fifteen
 views.
+
+Run 14 (release 1.0.1)
+----------------------
+
+Release 1.0.1 changes the tester modes' constraints (``runs/scan_modes.rst``), not the layout. Run 14
+built it from a clean checkout with an empty ``build/`` folder on this machine: ``make eco`` at commit
+13d9a9f (synthesis to the ECO's GDS, 12 threads, 01:49:11 to 04:11:50 UTC), then at commit 727530c, which
+changes no stage input (the content sums of every stage's inputs were unchanged), ``make signoff`` (the
+flow found up to date, the whole ``signoff run`` at 8 jobs and the own scripts; 04:45:06 to 05:06:22),
+``signoff run signoff/vbr_engine.toml --release`` (6 jobs, alongside it, 04:45 to 05:04) and ``make
+handoff`` (4 threads, after the whole run). Before 727530c, a first ``make signoff`` at 020e853 (the flow
+up to date, 8 jobs) failed only its record check, since three figures of the constraints had moved (timed
+endpoints 22,106 to 38,366, exceptions 16 to 21, excepted endpoints 1,966 to 14,096), and a run with
+``--record`` (5 jobs, SIGNOFF PASS) renewed ``runs/signoff.csv``, which 727530c commits.
+
+The whole run of ``make signoff`` (``build/signoff/full``) and the release run (``build/signoff/release``)::
+
+    SIGNOFF PASS vbr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Both compared the locked files (``lock``: 3 of 3, the testbench now among them) and the record (20 of 20).
+Slack passes in ``func``, ``shift`` and ``capture`` at SS, TT and FF; the least hold is +5.3 ps at FF in
+``shift`` (``scan_en`` into a register-file word's clock gate), and ``func`` and ``capture`` hold at
++12.9 ps (FF) and +24.8 ps (SS).
+
+Stage wall times of run 14, from ``make stage-times``, in seconds, at 12 threads (run 13 ran at 8):
+
+==================  ======  ======
+Stage               Run 14  Run 13
+==================  ======  ======
+synthesis           115     151
+floorplan           49      64
+placement           286     472
+clock tree          146     294
+global route        218     486
+detailed route      7,384   11,816
+fill, final, GDS    83      104
+ECO, report, GDS    69      89
+total               8,350   13,476
+==================  ======  ======
+
+Detailed routing ran the same 13 passes as run 13, with the same marker counts after the first and third
+(33,794 and 11,780). Markers left and time of each pass (wall, and processor time over 12 threads):
+
+====  ==========  =======  ==========
+Pass  Markers     Wall     Processor
+====  ==========  =======  ==========
+1     33,794      8 min    92 min
+2     12,717      13 min   150 min
+3     11,780      9 min    104 min
+4     1,825       12 min   80 min
+5     665         10 min   39 min
+6     351         9 min    22 min
+7     247         11 min   20 min
+8     183         9 min    17 min
+9     59          6 min    8 min
+10    32          8 min    10 min
+11    22          5 min    6 min
+12    22          4 min    5 min
+13    0           16 min   168 min
+====  ==========  =======  ==========
+
+From the fifth pass on, few routing windows hold markers, and one to four of the twelve threads are busy.
+
+Own scripts in ``make signoff``, each with its failing cases: ``make figures`` (equal to run 13: SLVT
+6.3%, 51,762 cells, 58.9% of the L, skew 51.1 ps, insertion 326.3 ps, accumulate loop +148.0 ps,
+clock-pin slew 34.2 ps), ``make scan-flush`` (the same eight chains, 55 s), ``make four-state``, and
+``make check-modes`` on the final database (``shift`` and ``capture`` pass; release 1.0's shift SDC fails
+with 4,534 unconstrained endpoints).
+
+``make handoff`` (4 threads, 05:02 to 05:16) ended ``HANDOFF PASS``, each check failing on its spoiled
+copy; the models' port slacks came within -7.7 to +9.2 ps of their references at every corner, as on run
+13. ``build/handoff/SHA1SUMS`` lists 17 views: run 13's fifteen with the SDCs of the ``capture`` mode and
+of the tester modes' shared file added.

@@ -19,12 +19,13 @@ Run     RTL                        Stage reached            WNS (ps)  TNS    Hol
 11      three lanes, c3b5287       global route, stopped    n/a       n/a    n/a        0             not run  59%   three trees, clock-sink pass mended
 12 eco  three lanes, c3b5287       GDS, whole sign-off      +41.0     0      +12.9      0             0        59%   51,762, no Vt swap
 13 eco  three lanes, c3b5287       release, clean checkout  +41.0     0      +12.9      0             0        59%   51,762, equal to run 12
+14 eco  three lanes, c3b5287       release 1.0.1            +41.0     0      +5.3       0             0        59%   51,762, as run 13
 ======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
 
 Up to run 6, WNS and hold are at placement with ideal clocks, hold the worst of SS and FF before the
 tree. From run 7 on they are the flow's own figures after its last repair (SS for setup, SS and FF for
 hold, parasitics from placement or global routing), with ``scan_en`` free. The two rows of run 10 with GDS
-are sign-off's own figures from a whole run (extracted parasitics, both modes), and DRC counts the markers
+are sign-off's own figures from a whole run (extracted parasitics, both modes; from run 14 on, three modes), and DRC counts the markers
 outside the rules that stock blocks break too. Utilization is cells and
 macros over the L-shaped core. Areas include the six SRAM macros (3,438 um2 by Liberty).
 
@@ -38,5 +39,8 @@ Records:
 - ``paths.rst``: the worst setup and hold paths of both modes after run 10's ECO.
 - ``parasitics.rst``: the flow's wire estimates against run 10's extraction, and the fitted RC.
 - ``closure.rst``: run 12, each class of run 10's misses at its cause, with stage wall times.
-- ``release.rst``: run 13, the release run of release 1.0 from a clean checkout, with stage wall times.
+- ``release.rst``: runs 13 and 14, the release runs of releases 1.0 and 1.0.1 from clean checkouts, with
+  stage wall times.
+- ``scan_modes.rst``: run 14, every scan flop clocked in ``shift``, the ``capture`` mode and the stage
+  check that read an empty report.
 - ``mutants.rst``: mutation survivors and the tests that answered them.
