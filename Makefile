@@ -56,6 +56,7 @@ FIGURES_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 FIGURES_CASE  = $(VBR_ROOT)/tests/cases/figures_slvt_share
 FIGURES_PARASITICS_CASE = $(VBR_ROOT)/tests/cases/figures_unannotated
 FIGURES_SLEW_CASE       = $(VBR_ROOT)/tests/cases/figures_clock_slew
+FIGURES_SPARE_CASE      = $(VBR_ROOT)/tests/cases/figures_spare_cells
 .PHONY: figures
 figures:
 	rm -f $(FLOW_LOGS)/figures.log
@@ -69,6 +70,8 @@ figures:
 	grep -qF -f $(FIGURES_PARASITICS_CASE)/expected.txt $(FLOW_LOGS)/check_figures_unannotated.log
 	! $(VBR_ROOT)/scripts/check_figures $(FIGURES_SLEW_CASE)/report.txt > $(FLOW_LOGS)/check_figures_clock_slew.log
 	grep -qF -f $(FIGURES_SLEW_CASE)/expected.txt $(FLOW_LOGS)/check_figures_clock_slew.log
+	! $(VBR_ROOT)/scripts/check_figures $(FIGURES_SPARE_CASE)/report.txt > $(FLOW_LOGS)/check_figures_spare_cells.log
+	grep -qF -f $(FIGURES_SPARE_CASE)/expected.txt $(FLOW_LOGS)/check_figures_spare_cells.log
 
 # Timing ECO on the routed database, as the flow variant eco: Vt swaps with extracted parasitics,
 # which move no wire, then the final report and GDS again

@@ -2,7 +2,8 @@
 # 1. clock each SRAM from the core_clk register tree through a buffer of its own;
 # 2. source the flow SDC again with ::clock_tree_built set, so that the port budgets count from the
 #    registers' mean clock arrival;
-# 3. repair setup and hold at both corners, then legalize.
+# 3. order the scan chains by clock gate and leaf buffer (scan_restitch.tcl);
+# 4. repair setup and hold at both corners, then legalize.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -141,6 +142,10 @@ utl::info FLW 966 "Register mean clock arrival [format %.0f $register_mean] ps a
 # Port budgets from the built tree
 set ::clock_tree_built 1
 source $::env(VBR_FLOW_SDC)
+estimate_parasitics -placement
+
+# Scan chains in the tree's order, ahead of the hold repair
+source $::env(VBR_FLOW)/scripts/scan_restitch.tcl
 estimate_parasitics -placement
 
 puts "Clock skew after the tree, before repair:"

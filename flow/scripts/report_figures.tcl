@@ -176,6 +176,71 @@ detail "not counted: $physical physical-only cells (taps, fill, decap, diodes) a
 figure cell_count $cells 40000..60000 [expr {$cells >= 40000 && $cells <= 60000}]
 detail "[format %+.1f [expr {100.0 * ($cells - 50000) / 50000}]]% against the planned 50000"
 
+# Spare cells (spare_cells.tcl): clusters of an inverter, buffer, NAND2, NOR2, AOI22 and flop with a
+# tie-low cell. Each must be whole and placed, every input on the cluster's tie net, every output open,
+# and every gate and tie cell dont_touch; the flops are clocked by core_clk's tree.
+set spare_kinds {inv buf nand2 nor2 aoi22 dff tie}
+set spare_clusters [dict create]
+set spare_faults {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_([a-z_]+?)_([0-9]+))_([a-z0-9]+)$} [$inst getName] -> cluster where number kind]} {
+    continue
+  }
+  dict lappend spare_clusters $cluster $kind
+  if {![$inst isPlaced]} {
+    lappend spare_faults "[$inst getName] unplaced"
+  }
+  if {$kind ne "dff" && ![$inst isDoNotTouch]} {
+    lappend spare_faults "[$inst getName] not dont_touch"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      if {$kind eq "tie" && ($net eq "NULL" || [$net getName] ne "${cluster}_low")} {
+        lappend spare_faults "[$inst getName]/$pin is not on ${cluster}_low"
+      } elseif {$kind ne "tie" && $net ne "NULL"} {
+        lappend spare_faults "[$inst getName]/$pin drives [$net getName]"
+      }
+    } elseif {$kind eq "dff" && $pin eq "CLK"} {
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+        lappend spare_faults "[$inst getName]/CLK is on no clock net"
+      }
+    } elseif {$net eq "NULL" || [$net getName] ne "${cluster}_low"} {
+      lappend spare_faults "[$inst getName]/$pin is not tied low"
+    }
+  }
+}
+set spare_count 0
+set spare_where [dict create]
+dict for {cluster kinds} $spare_clusters {
+  incr spare_count [llength $kinds]
+  if {[lsort $kinds] ne [lsort $spare_kinds]} {
+    lappend spare_faults "$cluster holds [lsort $kinds]"
+  }
+  regexp {^spare_([a-z_]+?)_[0-9]+$} $cluster -> where
+  dict incr spare_where $where
+}
+set spare_share [expr {100.0 * $spare_count / max($cells, 1)}]
+figure spare_cells [expr {$spare_count > 0 && ![llength $spare_faults] ? [format %.2f%% $spare_share] : "none"}] \
+  0.8..1.5% [expr {$spare_share >= 0.8 && $spare_share <= 1.5 && ![llength $spare_faults]}]
+detail "$spare_count spare cells in [dict size $spare_clusters] clusters ([join [lmap {where n} $spare_where {list $where $n}] {, }]),\
+ [expr {$spare_count - [dict size $spare_clusters]}] gates and flops and [dict size $spare_clusters] tie cells;\
+ [expr {$cells - $spare_count}] cells without them"
+foreach fault [lrange $spare_faults 0 9] {
+  detail "spare fault: $fault"
+}
+foreach cluster [lsort -dictionary [dict keys $spare_clusters]] {
+  set tie [$block findInst "${cluster}_tie"]
+  if {$tie ne "NULL"} {
+    lassign [$tie getLocation] x y
+    detail "spare $cluster at [format %.1f [expr {$x / double($dbu)}]] [format %.1f [expr {$y / double($dbu)}]]"
+  }
+}
+
 # Utilization of the L-shaped core
 set core_points $::env(CORE_AREA)
 set twice_area 0.0

@@ -24,10 +24,16 @@ export VBR_CLOCK_LEAF_SINKS   = 16
 export VBR_SRAM_CLOCK_LEAD    = 100
 
 # Margins of the repair after the tree and after global routing, in ps, at both corners. In run 10 the
-# flow's last repair read +0.7 ps setup and +10.0 ps hold, and sign-off's extraction read -26.8 ps and
-# +2.3 ps on the same database, so we keep 25 ps of setup and 20 ps of hold in reserve.
+# flow's last repair read +0.7 ps setup and -26.8 ps at sign-off, so we keep 25 ps of setup in reserve.
+# Hold: run 14's endpoints as the flow's last repair saw them (flow/scripts/report_endpoints.tcl on the
+# global-route database) against sign-off's (scripts/hold_gap), over endpoints within 40 ps in the flow,
+# at FF: a scan hop between flops of one leaf buffer reads at most 6.0 ps better in the flow than at
+# sign-off, a data input at most 7.6 ps, and a scan hop between leaves up to 21.1 ps (99% within 12.3 ps),
+# since the clock arrivals of two leaves are estimated apart. SS gaps are smaller. With the chains in tree
+# order (scan_restitch.tcl) nine hops in ten share a leaf, so 12 ps covers every class but the widest
+# 1% of the hops between leaves. Runs 7 to 14 kept 20 ps, sized from run 10 before the wire fit.
 export SETUP_SLACK_MARGIN     = 25
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 12
 
 # scan_en gates the clock ahead of the port budgets' reference pins, where the stock metrics
 # report does not end.

@@ -7,7 +7,15 @@ export PRE_RESIZE_TCL         = $(VBR_FLOW)/scripts/wire_rc.tcl
 export PRE_DETAIL_PLACE_TCL   = $(VBR_FLOW)/scripts/wire_rc.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(VBR_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(VBR_FLOW)/scripts/place_global.tcl
+
+# Spare-cell clusters (spare_cells.tcl): one on a grid of this pitch over the L, and rings of this many
+# at this radius around the register port, the configuration bridge, the sequencer and the saturation
+# unit, in um. On the global placement of release 1.0.1's flow, a 13 um grid and rings of 8 at 10 um
+# gave 84 clusters of 7 cells (19 ring places clear of the SRAMs), 588 cells, about 1.1% of the cells.
+export VBR_SPARE_PITCH        = 13
+export VBR_SPARE_RING         = 8
+export VBR_SPARE_RADIUS       = 10
 export POST_RESIZE_TCL        = $(VBR_FLOW)/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(VBR_FLOW)/scripts/place_finish.tcl
 
