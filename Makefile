@@ -27,6 +27,12 @@ early: $(FLOW_STAMPS)/place.done
 # Continuous integration: the RTL checks with coverage, then the flow through placement
 ci: bench mutants coverage place check-floorplan check-modes early
 
+# Hold buffers of a database and their loads by class; HOLD_DB selects the database
+HOLD_DB ?= $(ECO_RESULTS)/6_final.odb
+.PHONY: hold-buffers
+hold-buffers:
+	VBR_HOLD_DB=$(HOLD_DB) openroad -no_init -no_splash -exit -threads 1 $(FLOW_SCRIPTS)/report_hold_buffers.tcl
+
 # Wall time of each flow stage
 .PHONY: stage-times
 stage-times:
