@@ -116,6 +116,8 @@ if {$clock_net eq "NULL"} {
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set cluster 0
 set cells 0
+set untouchable {}
+set tie_nets {}
 foreach place $places {
   lassign $place x y where
   set name "spare_[string map {u_ {}} $where]_$cluster"
@@ -124,7 +126,7 @@ foreach place $places {
   [$tie findITerm L] connect $tie_net
   $tie setLocation $x $y
   $tie setPlacementStatus PLACED
-  $tie setDoNotTouch 1
+  lappend untouchable $tie
   incr cells
   set offset [[$tie getMaster] getWidth]
   foreach {kind master inputs} $vbr_spare_kinds {
@@ -135,16 +137,26 @@ foreach place $places {
     if {$kind eq "dff"} {
       [$inst findITerm CLK] connect $clock_net
     } else {
-      $inst setDoNotTouch 1
+      lappend untouchable $inst
     }
     $inst setLocation [expr {$x + $offset}] $y
     $inst setPlacementStatus PLACED
     set offset [expr {$offset + [[$inst getMaster] getWidth] + $site_width}]
     incr cells
   }
-  $tie_net setDoNotTouch 1
+  lappend tie_nets $tie_net
   incr cluster
 }
 set rings [llength [lsearch -all -not -index 2 $places grid]]
+# Supply pins onto VDD and VSS by the flow's global connections, which skip dont_touch cells, so the
+# gates, tie cells and tie nets are made dont_touch only after
+global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
+
 utl::info FLW 995 "Spare cells: $cluster clusters ([expr {$cluster - $rings}] on the grid, $rings in rings),\
  $cells cells with their tie cells"
