@@ -20,8 +20,13 @@ export CTS_CLUSTER_DIAMETER   = 25
 export VBR_CLOCK_SINK_REACH   = 20
 export VBR_CLOCK_LEAF_SINKS   = 16
 
-# SRAM clocks lead the register mean (cts_finish.tcl), in ps
-export VBR_SRAM_CLOCK_LEAD    = 100
+# SRAM clocks lead the register mean (cts_finish.tcl), in ps, by the placement estimate. Runs 12 to 15
+# aimed at 100. With global-route parasitics the SRAM clocks come about 40 ps later (run 15's tree:
+# 306.6 against 265.7 ps at g_table[0] at FF), and the SRAM inputs, which ask 50 ps of hold, took most of
+# run 15's 1,632 hold buffers. Trials on run 15's settings: 150 left 542 buffers but a hold miss that the
+# repair could not mend and taps up to 129 um from their SRAM; 125 left 935 (508 after the tree, 427
+# after global routing) with hold met at +12 ps and setup at +28.7 ps after global routing.
+export VBR_SRAM_CLOCK_LEAD    = 125
 
 # Margins of the repair after the tree and after global routing, in ps, at both corners. In run 10 the
 # flow's last repair read +0.7 ps setup and -26.8 ps at sign-off, so we keep 25 ps of setup in reserve.
