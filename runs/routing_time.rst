@@ -63,3 +63,44 @@ Reserve (M2, M3, M4, M5 to M7)              M2       M3       M4       M5       
 At 0.50 on every layer, global routing was still removing overflow after 30 extra iterations and
 was stopped. The second row moves 22% of M2's demand and 13% of M3's to M5 to M7 for 4.8% more wire with no
 overflow, and is the plan from run 15 on.
+
+Run 15
+------
+
+Run 15 (commit 44c4c11, 8 threads) is the first full run with this layer plan, and with the chains in
+tree order, the 12 ps hold margin and the spare cells. Global routing after its repair:
+
+=====  ========  ========  =======
+Layer  Resource  Demand    Usage
+=====  ========  ========  =======
+M2     292,781   158,402   54.1%
+M3     394,999   187,772   47.5%
+M4     404,126   161,664   40.0%
+M5     459,847   131,376   28.6%
+M6     394,629   128,920   32.7%
+M7     415,694   40,107    9.7%
+=====  ========  ========  =======
+
+Detailed routing, pass by pass, against run 14 (which ran at 12 threads; the processor time compares the
+work):
+
+====  ===============  ======================  ===============  ======================
+Pass  Run 15 markers   Run 15 wall, processor  Run 14 markers   Run 14 wall, processor
+====  ===============  ======================  ===============  ======================
+1     24,951           13 min, 96 min          33,794           8 min, 92 min
+2     7,787            18 min, 136 min         12,717           13 min, 150 min
+3     6,747            16 min, 123 min         11,780           9 min, 104 min
+4     680              15 min, 84 min          1,825            12 min, 80 min
+====  ===============  ======================  ===============  ======================
+
+The new plan leaves 26% fewer markers after the first pass and 43% fewer after the third, but the
+first three passes cost the same processor time (355 against 346 minutes): they route every net, and
+the markers do not set their cost. After the second pass (``5_route_drc.rpt-1.rpt``) the 7,787 markers
+are 3,008 end-of-line keep-outs, 1,809 metal spacing and 1,279 shorts, 2,196 on M2, 2,002 on M3 and
+1,971 on M4, and the densest bins are still the register file (509 at x 20 to 30, y 30 to 40 um) and
+the crossbar (361 at x 110 to 120, y 60 to 70).
+
+After four passes, 61 minutes into detailed routing, the fifth pass was running when this record was
+written; run 15 stopped with the session, before the end of detailed routing, so its routing time,
+sign-off and hold at sign-off are not known. At 8 threads the first four passes alone already took
+longer than the hour aimed at.

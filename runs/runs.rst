@@ -20,6 +20,7 @@ Run     RTL                        Stage reached            WNS (ps)  TNS    Hol
 12 eco  three lanes, c3b5287       GDS, whole sign-off      +41.0     0      +12.9      0             0        59%   51,762, no Vt swap
 13 eco  three lanes, c3b5287       release, clean checkout  +41.0     0      +12.9      0             0        59%   51,762, equal to run 12
 14 eco  three lanes, c3b5287       release 1.0.1            +41.0     0      +5.3       0             0        59%   51,762, as run 13
+15      three lanes, c3b5287       detailed route, stopped  +31.8     0      +12.0      0             not run  n/a   1,632 hold buffers, 588 spares
 ======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
 
 Up to run 6, WNS and hold are at placement with ideal clocks, hold the worst of SS and FF before the
@@ -43,4 +44,8 @@ Records:
   stage wall times.
 - ``scan_modes.rst``: run 14, every scan flop clocked in ``shift``, the ``capture`` mode and the stage
   check that read an empty report.
+- ``scan_order.rst``: runs 14 and 15, the chains in tree order, the hold margin from the flow-to-sign-off gap,
+  and the SRAM clock lead.
+- ``routing_time.rst``: runs 14 and 15, where the router's markers sit and the global route's layer plan.
+- ``spare_cells.rst``: run 15, the spare-cell clusters.
 - ``mutants.rst``: mutation survivors and the tests that answered them.

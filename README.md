@@ -12,6 +12,29 @@ The L-shaped block after routing (run 12; runs 13 and 14 build the same layout):
 edge of the long arm, the notch for the shaft model in the north-east corner, and the M5 to M9 supply grid
 over the logic.
 
+## After release 1.0.1: work toward release 1.1
+
+Main carries work toward release 1.1, which is not released; release 1.0.1 stays buildable from commit
+727530c. The layout changes, with the same RTL, outline, limits and testbench:
+
+- the scan chains are restitched in clock-tree order after the tree (`flow/scripts/scan_restitch.tcl`):
+  nine hops in ten between flops of one leaf buffer, against three in ten;
+- the hold margin is 12 ps, sized from run 14's gap between the flow's last repair and sign-off by
+  endpoint class (`scripts/hold_gap`), and the SRAM clocks are aimed 125 ps before the register mean;
+- global routing keeps more reserve on M2 and M3 and less above (`flow/scripts/route_plan.tcl`);
+- 84 clusters of spare cells (588 cells, 504 of them gates and flops) are placed after global placement
+  (`flow/scripts/spare_cells.tcl`), counted and listed by `make figures`;
+- detailed routing writes its marker report after every pass.
+
+Run 15 is the first full run of this work, from a clean checkout at 44c4c11 (SRAM clock lead still
+100 ps). Its hold repairs put in 1,632 hold buffers (run 14: 4,578), of which 113 on scan hops; global
+routing left no overflow with 22% less demand on M2; detailed routing left 24,951 markers after its first
+pass (run 14: 33,794) and 680 after its fourth, but those four passes took 61 minutes at 8 threads, and
+the run stopped with the session before routing ended: its routing time and sign-off are not known. A
+trial with the SRAM clocks 125 ps early left 935 hold buffers at global route with hold met.
+
+Records: `runs/scan_order.rst`, `runs/routing_time.rst`, `runs/spare_cells.rst`.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 727530c. It changes the constraints of the tester modes, not the layout. Release
@@ -153,11 +176,12 @@ and `signoff run --early` on the placed database.
 `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, each saving its database under `build/flow`),
 runs `signoff run` over every group and the three modes, and runs the project's own scripts on the final
 netlist: `make scan-flush` (scan shift flush of every chain), `make figures` (SLVT share, cell count,
-utilization in the L, clock skew and insertion, the accumulate loop without exceptions), `make four-state`
+utilization in the L, clock skew and insertion, the accumulate loop without exceptions, and from run 15 on
+the spare cells), `make four-state`
 (Icarus, no control output unknown after reset) and `make check-modes` (the `shift` and `capture` constraints on the final database). Each of
 these own checks also runs a failing case of its own. `make handoff` then builds the hand-off views from
 the ECO's database and sign-off's run into `build/handoff/` (about 17 minutes at 4 threads), each with its
-check and a failing case. Other targets: `make place-report`, `make layout-image`,
+check and a failing case. Other targets: `make hold-buffers` (hold buffers and their loads by class), `make place-report`, `make layout-image`,
 `make routed-image`, `make bench`, `make mutants`, `make coverage`.
 
 Required tools, all installed on the build machine: the `signoff` command (the project's sign-off; only
@@ -174,7 +198,7 @@ Verilog, KLayout and Python 3. `build/` may be a link to a cache folder.
 | `tests/cases/` | generated test cases and the floorplan check's failing case |
 | `constraints/` | SDC for `func`, `shift`, `capture` (with the tester modes' shared file) and the flow |
 | `flow/` | ORFS configuration and the team's Tcl stages |
-| `scripts/` | floorplan check, scan flush, figures check, four-state simulation |
+| `scripts/` | floorplan check, scan flush, figures check, four-state simulation, hold gap between the flow and sign-off |
 | `signoff/` | sign-off configuration and the specification's locked limits |
 | `doc/` | specification, interface specification, design review |
 | `runs/` | run table and records |
