@@ -91,6 +91,8 @@ Pass  Run 15 markers   Run 15 wall, processor  Run 14 markers   Run 14 wall, pro
 2     7,787            18 min, 136 min         12,717           13 min, 150 min
 3     6,747            16 min, 123 min         11,780           9 min, 104 min
 4     680              15 min, 84 min          1,825            12 min, 80 min
+5     258              9 min, 31 min           665              10 min, 39 min
+6     153              10 min, 14 min          351              9 min, 22 min
 ====  ===============  ======================  ===============  ======================
 
 The new plan leaves 26% fewer markers after the first pass and 43% fewer after the third, but the
@@ -100,7 +102,7 @@ are 3,008 end-of-line keep-outs, 1,809 metal spacing and 1,279 shorts, 2,196 on 
 1,971 on M4, and the densest bins are still the register file (509 at x 20 to 30, y 30 to 40 um) and
 the crossbar (361 at x 110 to 120, y 60 to 70).
 
-After four passes, 61 minutes into detailed routing, the fifth pass was running when this record was
+After six passes, 80 minutes into detailed routing, the seventh pass was running when this record was
 written; run 15 stopped with the session, before the end of detailed routing, so its routing time,
 sign-off and hold at sign-off are not known. At 8 threads the first four passes alone already took
-longer than the hour aimed at.
+longer than the hour aimed at, and from the fifth pass on the tail again keeps one or two threads busy.

@@ -29,7 +29,7 @@ Main carries work toward release 1.1, which is not released; release 1.0.1 stays
 Run 15 is the first full run of this work, from a clean checkout at 44c4c11 (SRAM clock lead still
 100 ps). Its hold repairs put in 1,632 hold buffers (run 14: 4,578), of which 113 on scan hops; global
 routing left no overflow with 22% less demand on M2; detailed routing left 24,951 markers after its first
-pass (run 14: 33,794) and 680 after its fourth, but those four passes took 61 minutes at 8 threads, and
+pass (run 14: 33,794) and 153 after its sixth, but the first four passes took 61 minutes at 8 threads, and
 the run stopped with the session before routing ended: its routing time and sign-off are not known. A
 trial with the SRAM clocks 125 ps early left 935 hold buffers at global route with hold met.
 
