@@ -54,6 +54,77 @@ proc faster_variant {inst} {
   return $master
 }
 
+# Late clock branches: sign-off bounds each port register's clock arrival to 5% of the period from the
+# mean arrival of the registers at SS. Every register of a clock that arrives later than the mean by more
+# than skew_limit (45 ps against sign-off's 55.6 ps, which leaves room for the gap between this estimate
+# and sign-off's, 2 ps in run 16) has its
+# leaf buffer and that buffer's driver moved to the faster Vt. The swaps are taken back if the worst hold
+# slack at either corner falls, since each swap also launches the registers below it earlier.
+proc clock_arrivals {clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+  }
+  return $arrivals
+}
+proc latest_after_mean {arrivals} {
+  set sum 0.0
+  foreach item $arrivals {
+    set sum [expr {$sum + [lindex $item 1]}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  set worst [lindex [lsort -real -decreasing -index 1 $arrivals] 0]
+  return [list $mean [expr {[lindex $worst 1] - $mean}] [get_full_name [lindex $worst 0]]]
+}
+proc clock_driver {pin} {
+  set net [get_nets -of_objects $pin]
+  return [lindex [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]] 0]
+}
+set skew_limit 45.0
+set hold_before [list [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+set skew_swaps {}
+foreach clock [all_clocks] {
+  set clock_name [get_property $clock name]
+  set arrivals [clock_arrivals $clock]
+  if {![llength $arrivals]} {
+    utl::error FLW 979 "No register is clocked by $clock_name"
+  }
+  lassign [latest_after_mean $arrivals] mean latest latest_pin
+  utl::info FLW 980 "$clock_name: mean register arrival [format %.1f $mean] ps, latest\
+ [format %.1f $latest] ps after it ($latest_pin)"
+  foreach item $arrivals {
+    lassign $item pin arrival
+    if {$arrival - $mean <= $skew_limit} {
+      continue
+    }
+    set leaf [clock_driver $pin]
+    set parent [clock_driver [get_pins -of_objects $leaf -filter "direction == input"]]
+    foreach cell [list $leaf $parent] {
+      set inst [sta::sta_to_db_inst $cell]
+      set master [faster_variant $inst]
+      if {$master ne ""} {
+        dict set skew_swaps $inst [list [$inst getMaster] $master]
+      }
+    }
+  }
+}
+dict for {inst masters} $skew_swaps {
+  $inst swapMaster [lindex $masters 1]
+}
+set hold_after [list [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+if {[lindex $hold_after 0] < [lindex $hold_before 0] || [lindex $hold_after 1] < [lindex $hold_before 1]} {
+  utl::warn FLW 981 "Clock swaps took back: worst hold $hold_before ps before, $hold_after after"
+  dict for {inst masters} $skew_swaps {
+    $inst swapMaster [lindex $masters 0]
+  }
+} else {
+  foreach clock [all_clocks] {
+    lassign [latest_after_mean [clock_arrivals $clock]] mean latest latest_pin
+    utl::info FLW 982 "[get_property $clock name]: [dict size $skew_swaps] clock buffers moved to a faster Vt\
+ over all clocks; latest register [format %.1f $latest] ps after the mean ($latest_pin)"
+  }
+}
+
 # Setup: every cell on a path short of the margin moves to the next faster Vt, unless a hold path
 # through it has less than hold_guard to spare
 set margin $::env(VBR_ECO_SETUP_MARGIN)
