@@ -106,3 +106,78 @@ After six passes, 80 minutes into detailed routing, the seventh pass was running
 written; run 15 stopped with the session, before the end of detailed routing, so its routing time,
 sign-off and hold at sign-off are not known. At 8 threads the first four passes alone already took
 longer than the hour aimed at, and from the fifth pass on the tail again keeps one or two threads busy.
+
+Run 16
+------
+
+Run 16 (commit b54f997, 8 threads, from a clean checkout) is run 15 with the SRAM clocks aimed 125 ps
+before the register mean. Its global route is run 15's within 0.2% on every layer, with no overflow.
+Detailed routing ran 21 passes and 2 h 15 min (8,090 s for the stage), to no marker:
+
+====  =======  =====  =========  ====  =======  =====  =========
+Pass  Markers  Wall   Processor  Pass  Markers  Wall   Processor
+====  =======  =====  =========  ====  =======  =====  =========
+1     24,673   12.5   95.7       8     131      7.9    9.8
+2     7,319    16.8   129.7      9     64       5.5    5.5
+3     6,684    13.3   102.3      10    24       9.2    9.3
+4     745      12.9   71.6       11    5        5.4    5.5
+5     265      10.6   35.5       12    4        4.2    4.2
+6     190      9.3    15.4       13    4        4.2    4.2
+7     173      10.0   13.3       14    1        10.7   78.5
+====  =======  =====  =========  ====  =======  =====  =========
+
+(minutes; passes 15 to 21 held one marker and took 0.3 minutes together). The first four passes took
+56 minutes and 399 processor minutes; the other 17 took 77 minutes of wall time for 184 processor
+minutes, with one or two threads busy. The tail is one spot. After the sixth pass (``5_route_drc.rpt-5.rpt``)
+159 of the 190 markers lie at x 20 to 30, y 30 to 40 um, and 102 of the 190 involve a clock net; after the
+ninth, 20 of 24 lie there. Run 15's were the same: after its sixth pass, 140 of 153 markers in a 4 x 6 um
+area (x 20 to 24, y 34 to 40), between the register-file words' gated clock nets
+(``u_regfile.g_word[N].gated_clk``, 28), their root buffers' nets (``clknet_0_u_regfile.g_word[N].gated_clk``,
+40), a supply rail (15) and signal nets.
+
+Cause. Each of the register file's 32 words has its own clock gate, and its 32 flops lie across the whole
+file (x 2 to 43, y 11 to 64 um), since placement groups the flops by bit around the read multiplexers. So
+every word's gated tree has the same shape: the gate and its root buffer (``BUFx12``) at the file's centre,
+and a leaf ``BUFx12`` at the centre of each quadrant. In run 16's global-route database 29 clock gates lie
+in the 10 um bin at x 20 to 30, y 30 to 40, with 32 tree buffers beside them, and 59 or 60 tree buffers
+in each of the bins at the quadrant centres. Each gate and root buffer brings a clock net on the tree's
+double-spacing rule, from its M1 pin up to M4 and above, so the detailed router works the same few
+routing windows over and over.
+
+Attempts
+--------
+
+Each attempt below was judged at global route and then by detailed routing of its own database (a
+scratch build from run 15's floorplan, the flow of b54f997 otherwise).
+
+=====================================  =======================  ==========  ==============  ==========
+Attempt                                Markers after passes     Processor,  Routing (wall)  Hold
+                                       1, 2, 4, 6               passes 1-2                  buffers
+=====================================  =======================  ==========  ==============  ==========
+Run 16 (layer plan of run 15)          24,673, 7,319, 745, 190  225 min     133 min, 8 thr  935
+Placement density 0.55 (from 0.62)     21,452, 5,693, n/a       212 min     stopped after   796
+                                                                            pass 2, 3 thr
+Clock gates and tree buffers padded    25,093, 6,904, 646, 56   231 min     93 min, 6 thr   1,076
+(18 and 4 sites a side)
+=====================================  =======================  ==========  ==============  ==========
+
+- Layer plan (runs 15 and 16): 26% fewer markers after the first pass and 43% fewer after the third than
+  run 14, for the same processor time in passes 1 to 3, and the same tail in the register file.
+- A lower placement density spreads every bin: the register file's densest bin falls from 68.6% to 59.5%
+  of its area, the wire of global routing falls 1.3% and the flow's hold repair puts in 796 buffers (511
+  after the tree, 285 after global routing) with setup +29.5 ps and hold met at global route. The first
+  two passes leave 13% and 22% fewer markers, but take 6% less processor time: these passes route every
+  net, whatever the density. The trial was stopped after its second pass, so its tail is not known.
+- Padding of the clock cells (``flow/scripts/clock_padding.tcl``, in every detailed placement from
+  placement on) leaves the bulk as it was (passes 1 to 4 within 2% of run 16's processor time) and
+  removes the tail: 56 markers after the sixth pass, only 3 of them on a clock net, and no marker after
+  the tenth. At 6 threads the stage took 93 minutes for 454 processor minutes, against run 16's 133
+  minutes at 8 threads for 583. Global route: no overflow, setup +26.2 ps, hold met with 1,076 hold
+  buffers (424 after the tree, 652 after global routing).
+- A sparser M5 grid (pitch 4.32 um for 2.16) was judged at global route only: 5% more M3 and 3% more M4
+  tracks, but the hold repair after global routing started from -70.6 ps at an SRAM's enable and
+  stopped at -13.5 ps (``RSZ-0064``). It was not taken further, and its detailed routing was not run.
+
+The padding is in the flow from commit 0e3ba9e. The bulk is what stays: the first three passes route
+every net and took 328 to 355 processor minutes in runs 14 to 16 and the padding trial, which is 41 to 44
+minutes at 8 threads even with every thread busy, and pass 4 adds 10 to 13 minutes more.

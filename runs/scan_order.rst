@@ -109,3 +109,33 @@ after global routing; by load on that global-route database::
 
 The SRAM taps lie 38 to 106 um from their SRAMs. 125 ps is the setting from run 16 on; it has been judged
 at global route only, not yet at sign-off.
+
+Run 16: hold at sign-off
+------------------------
+
+Run 16 (commit b54f997, from a clean checkout; the ECO and sign-off at 72bf2c1) builds the lead of
+125 ps. Its hold repairs put in the same 935 buffers as the trial (508 after the tree, 427 after global
+routing), and the ECO adds none. Sign-off's hold with extracted parasitics, every mode:
+
+=========  =========  =========  =========  ==================================================================
+Mode       SS (ps)    TT (ps)    FF (ps)    Worst endpoint at FF
+=========  =========  =========  =========  ==================================================================
+func       +30.6      +17.8      +9.5       ``g_lane[1].u_lane.sum_high[0]$_DFF_P_/SI`` (a scan hop)
+shift      +30.6      +17.8      +9.5       the same
+capture    +30.6      +17.8      +9.5       the same
+=========  =========  =========  =========  ==================================================================
+
+Hold buffers and their loads (``make hold-buffers`` on each release's final database), before and
+after:
+
+=====================  ============  =======  ======  ==========  =====  =====
+Run                    Hold buffers  SI       D       Logic       SRAM   Share
+=====================  ============  =======  ======  ==========  =====  =====
+14 (release 1.0.1)     4,578         3,057    108     505         1      8.8%
+16                     935           64       125     686         5      1.9%
+=====================  ============  =======  ======  ==========  =====  =====
+
+(loads are counted at the end of each chain of hold buffers, so their sum is not the buffer count; the
+share is of the placed cells, 51,762 and 48,870). Run 16 has 20.4% of run 14's hold buffers, within the
+aim of a third, with hold met at every corner of the three modes. Scan hops now carry 64 of the loads,
+against 3,057.

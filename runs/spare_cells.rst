@@ -30,3 +30,20 @@ not dont_touch (``tests/cases/figures_spare_cells`` is its failing case).
 The first try connected the cells' supply pins by ``global_connect`` after making them dont_touch, which
 the global connections skip (``ODB-0383``); the placed stage check (``check_stage.tcl``) failed on 1,008
 supply pins of spare cells. They are now connected first.
+
+Run 16 at sign-off
+------------------
+
+On run 16's final database (``make figures``)::
+
+    spare_cells 1.20% 0.8..1.5% PASS
+      588 spare cells in 84 clusters (grid 65, reg_port 5, cfg_bridge 5, sequencer 5, saturation_unit 4),
+      504 gates and flops and 84 tie cells; 48282 cells without them
+
+Every cluster was whole, placed, tied and open, and its gates dont_touch. Sign-off passed with the spares
+in (run 16, commit 72bf2c1): equivalence (5,167 of 5,167 registers' next states and 229 of 229 outputs
+proved against the synthesised netlist, which has no spare flop; the spare flops drive no net), LVS by
+trace (no open or short over 48,715 nets), structure (no unlisted undriven net or unread input), and the
+cell ceiling (40,094 cells, buffers and ties aside, against 150,000). The scan flush of the final netlist
+shifted through all eight chains with the spare flops outside them (5,167 scan flops, 5,167 on the
+chains). The cluster list with each cluster's place is in ``doc/integration.rst`` (section Spare cells).
