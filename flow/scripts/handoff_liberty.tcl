@@ -58,7 +58,9 @@ close $channel
 file delete $as_read
 
 # Parasitic annotation
-# The clock tree's dummy loads have unconnected outputs, which the report lists as drivers too.
+# The clock tree's dummy loads have unconnected outputs, which the report lists as drivers too, and so
+# is a driver whose net has no load and no port (run 16: one delay buffer of the tree left without a
+# sink), since such a net has no wire to extract.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set unannotated 0
 set unconnected 0
@@ -67,13 +69,17 @@ foreach line [split $annotation "\n"] {
     continue
   }
   set pin [get_pins -quiet $name]
-  if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+  set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
+  if {$pin ne "" && $net in {"" NULL}} {
+    incr unconnected
+  } elseif {$pin ne "" && ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            && ![llength [get_ports -quiet [get_full_name $net]]]} {
     incr unconnected
   } else {
     incr unannotated
   }
 }
-puts "parasitics $corner $spef: $unannotated drivers without parasitics, $unconnected unconnected outputs"
+puts "parasitics $corner $spef: $unannotated drivers without parasitics, $unconnected outputs on no net or with no load"
 
 # Raw model
 set raw $work/vbr_engine_${corner}_raw.lib
