@@ -27,12 +27,11 @@ FLOW_FLOORPLAN_INPUTS = $(VBR_ROOT)/flow/settings/floorplan.mk \
                           tapcell.tcl pdn.tcl check_stage.tcl)
 FLOW_PLACE_INPUTS     = $(VBR_ROOT)/flow/settings/placement.mk \
                         $(addprefix $(FLOW_SCRIPTS)/,wire_rc.tcl scan_stitch.tcl place_repair.tcl place_finish.tcl \
-                          place_global.tcl spare_cells.tcl place_detail.tcl clock_padding.tcl)
+                          place_global.tcl spare_cells.tcl)
 FLOW_CTS_INPUTS       = $(VBR_ROOT)/flow/settings/cts.mk \
                         $(addprefix $(FLOW_SCRIPTS)/,cts_plan.tcl cts_finish.tcl clock_sinks.tcl \
-                          scan_restitch.tcl clock_padding.tcl)
+                          scan_restitch.tcl)
 FLOW_ROUTE_INPUTS     = $(VBR_ROOT)/flow/settings/route.mk $(FLOW_SCRIPTS)/route_plan.tcl \
-                        $(FLOW_SCRIPTS)/clock_padding.tcl \
                         $(FLOW_SCRIPTS)/clock_sinks.tcl
 FLOW_FINAL_INPUTS     = $(VBR_ROOT)/flow/settings/final.mk $(FLOW_SCRIPTS)/final_setup.tcl
 

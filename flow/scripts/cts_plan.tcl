@@ -8,7 +8,6 @@
 #   pin on the nearest leaf of the core_clk register tree once the tree is built.
 
 source $::env(VBR_FLOW)/scripts/wire_rc.tcl
-source $::env(VBR_FLOW)/scripts/clock_padding.tcl
 
 set block [ord::get_db_block]
 set ::vbr_sram_clock_pins {}
