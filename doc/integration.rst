@@ -13,6 +13,9 @@ names the run it comes from. The layout figures are from run 13, the release run
 built from a clean checkout from synthesis through the ECO stage. Its RTL is the frozen RTL (commit
 a1f98f9) with the one change after the freeze (commit c3b5287, STAGING kept across resets). Run 13
 repeats run 12 exactly, database for database, and its whole sign-off run ends in SIGNOFF PASS.
+Release 1.1 (run 16, from a clean checkout) is a new layout of the same RTL: sections Scan and Spare
+cells give its chains and spare cells; the other layout figures below are still run 13's unless a section
+names run 16, and the README's table gives run 16's sign-off figures.
 Release 1.0.1 (run 14, also from a clean checkout) changed only the constraints of the tester modes and
 built the same layout again: every sign-off figure of the layout (cells, wire, setup, power, skew) equals
 run 13's, and the scan-mode figures in section Scan and the hand-off check in section Hand-off views are
@@ -345,18 +348,20 @@ tester must change them only while both clocks are stopped.
 Scan
 ====
 
-Every flop is a scan flop, on eight chains stitched by location. Chains 0 to 6 hold the ``core_clk``
+Every flop is a scan flop, on eight chains stitched in clock-tree order after the tree (by clock gate, leaf
+buffer and place; release 1.1). The spare flops are not scan flops and lie outside the chains (section
+Spare cells). Chains 0 to 6 hold the ``core_clk``
 flops and chain 7 the ``cfg_clk`` flops, so no chain changes clock. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, and both ends of every chain lie near the south edge. The lengths are from the scan flush
-of the final netlist of run 13 (``make scan-flush``), which shifts a stream through every chain.
+of the final netlist of run 16, release 1.1 (``make scan-flush``), which shifts a stream through every chain.
 
 =====  ============  ======  =========
 Chain  Clock         Flops   Inverted
 =====  ============  ======  =========
-0      ``core_clk``  717     yes
-1      ``core_clk``  720     no
-2      ``core_clk``  719     yes
-3      ``core_clk``  717     yes
+0      ``core_clk``  719     yes
+1      ``core_clk``  718     no
+2      ``core_clk``  718     no
+3      ``core_clk``  718     no
 4      ``core_clk``  718     no
 5      ``core_clk``  718     no
 6      ``core_clk``  718     no
@@ -385,6 +390,33 @@ capture    +893.9 ps               +24.8 / +12.9 ps        a scan hop into a reg
 =========  ======================  ======================  ======================================
 
 Capture at speed (launch on capture at 900 MHz) is not timed; a transition-fault test needs it first.
+
+
+Spare cells
+===========
+
+From release 1.1 the block carries 84 clusters of spare cells for metal-only changes (588 cells, 1.2% of
+the placed cells). Each cluster holds one ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and
+``DFFHQNx1`` (all ``_ASAP7_75t_R``) and a ``TIELOx1_ASAP7_75t_R``; every input is tied low on the net
+``spare_WHERE_N_low`` and every output is open. The cells are named ``spare_WHERE_N_KIND``. The gates
+and tie cells are dont_touch. The flop's clock pin is on ``core_clk`` (a leaf of the tree), its D on the
+tie net; it is a plain flop, not a scan flop, and outside the chains. A change reconnects inputs from the
+tie net and outputs to the nets it needs, in metal only.
+
+65 clusters lie on a 13 um grid over the L, wherever it is 4 um clear of the SRAMs, in rows at about
+y = 8, 21, 34, 47, 60, 73, 86, 99 and 112 um. 19 lie in rings of about 8 um around the flops of the units
+where a late change is likeliest. Places of the ring clusters in run 16 (um, lower-left corner of the
+cluster's first cell, from ``make figures``, which lists all 84):
+
+==================  ==========================================================================
+Unit                Clusters
+==================  ==========================================================================
+register port       65 (39.6, 25.6), 66 (33.5, 22.4), 67 (30.6, 15.7), 68 (33.5, 8.6), 69 (40.6, 5.7)
+configuration       70 (36.7, 4.3), 71 (34.2, 11.6), 72 (26.6, 14.6), 73 (19.9, 11.6), 74 (18.1, 4.6)
+bridge
+sequencer           75 (63.2, 33.8), 76 (59.9, 41.3), 77 (52.4, 43.7), 78 (46.1, 40.8), 79 (42.4, 34.0)
+saturation unit     80 (93.4, 48.9), 81 (85.6, 45.6), 82 (83.7, 38.9), 83 (85.6, 31.9)
+==================  ==========================================================================
 
 
 Estimates and open checks

@@ -1,7 +1,8 @@
 Release runs
 ============
 
-Run 13 is the release run of release 1.0, run 14 that of release 1.0.1 (section Run 14 below).
+Run 13 is the release run of release 1.0, run 14 that of release 1.0.1 and run 16 that of release 1.1
+(sections below).
 
 Release run (run 13)
 --------------------
@@ -171,3 +172,47 @@ with 4,534 unconstrained endpoints).
 copy; the models' port slacks came within -7.7 to +9.2 ps of their references at every corner, as on run
 13. ``build/handoff/SHA1SUMS`` lists 17 views: run 13's fifteen with the SDCs of the ``capture`` mode and
 of the tester modes' shared file added.
+
+Run 16 (release 1.1)
+--------------------
+
+Run 16 built release 1.1's layout from a clean checkout with an empty ``build/`` folder on this machine:
+``make signoff`` at commit b54f997 (8 threads, 07:57 to 10:38 UTC). Its whole sign-off run failed the
+record (cell area 7,032 to 6,866 um2, wire 457,746 to 471,883 um) and the port skew of ``core_clk`` at SS
+(56.4 ps against 55.6 ps; ten ``u_shaft_port`` registers on the leaf ``clkbuf_leaf_125_core_clk_regs``,
+whose driver carried 49 fF). Commit 72bf2c1 adds a step to the ECO (``flow/scripts/eco.tcl``): the leaf
+and parent buffers of every register later than the mean by more than 45 ps move to the faster Vt, with
+the swaps taken back if hold falls. In the same build the ECO stage ran again (nine buffers to SLVT,
+setup and hold unchanged, the latest register 36.8 ps after the mean by the ECO's estimate) and a whole
+run with ``--record`` ended in::
+
+    SIGNOFF PASS vbr_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``make signoff-own`` then passed (four-state, tester-mode check, scan flush of eight chains: 719, six of
+718 and 140 flops, chain 0 inverted; figures). ``make handoff`` at dfd29d4 first failed its Liberty check at
+SS on one driver without parasitics: a delay buffer of the tree (``delaybuf_3_core_clk``) whose net has
+no load and so no wire; the check now counts such a driver with the unconnected outputs. Then: HANDOFF
+PASS, Liberty within -6.0 to +7.1 ps of sign-off's port slacks. ``signoff run --release`` ran at 09e31a0,
+whose flow inputs equal b54f997's but for the ECO script.
+
+Stage wall times (``make stage-times``, 8 threads): synthesis 129 s, floorplan 44 s, placement 372 s, clock
+tree 116 s, global route 315 s, detailed route 8,090 s, fill and final 64 s, ECO report and GDS 52 s;
+9,182 s (2 h 33 min) in all. Detailed routing, pass by pass, is in ``routing_time.rst``.
+
+Worst paths of the whole run (``build/signoff/full/timing``):
+
+=====================  ==========  ==========================================================================
+Mode, corner, check    Slack (ps)  Path
+=====================  ==========  ==========================================================================
+func, SS, setup        +46.2       ``net_out_ready`` to ``u_net_out.entry[137]$_DFFE_PP_/D``
+func, FF, hold         +9.5        ``g_lane[1].u_lane.sum_high[2]`` to ``g_lane[1].u_lane.sum_high[0]/SI`` (scan hop)
+func, SS, hold         +30.6       ``g_lane[2].u_lane.final_carry[3]`` to ``g_level[3].column_in[481]/SI``
+shift, SS, setup       +899.2      ``u_reg_port.read_data[19]`` to ``u_cfg_bridge.reg_rdata[19]/D``
+shift and capture, FF  +9.5        the same scan hop as ``func``
+=====================  ==========  ==========================================================================
+
+Run 17 (commit 0e3ba9e, clean checkout, 8 threads) added padding of the clock gates and tree buffers in
+detailed placement. Its flow took 1 h 37 min, detailed routing 4,648 s in 10 passes, but its whole
+sign-off run failed hold in ``shift`` at every corner (-12.7 ps at FF, ``scan_en`` into
+``u_regfile.g_word[22].u_clock_gate.u_icg/SE``, five endpoints), and the padding was taken out again
+(09e31a0). Release 1.1 is run 16's layout.

@@ -181,3 +181,14 @@ Clock gates and tree buffers padded    25,093, 6,904, 646, 56   231 min     93 m
 The padding is in the flow from commit 0e3ba9e. The bulk is what stays: the first three passes route
 every net and took 328 to 355 processor minutes in runs 14 to 16 and the padding trial, which is 41 to 44
 minutes at 8 threads even with every thread busy, and pass 4 adds 10 to 13 minutes more.
+
+Run 17 (padding in a full run)
+------------------------------
+
+Run 17 is a clean rebuild at 0e3ba9e with the padding. Detailed routing took 4,648 s (77 min) at 8
+threads in 10 passes, the flow 1 h 37 min in all (run 16: 2 h 15 min and 2 h 33 min). Its whole sign-off
+run failed hold in ``shift`` at SS, TT and FF: ``scan_en`` into ``u_regfile.g_word[22].u_clock_gate.u_icg/SE``,
+-12.7 ps at FF, five endpoints. ``scan_en`` is timed from the tester into the clock gates' SE pins, and
+the padding moved the register file's gates apart from where the flow's repair saw them; that path was not
+examined further in this run. The padding was taken out (09e31a0) and release 1.1 keeps run 16's layout,
+so detailed routing under an hour is not met: its best figure is run 17's 77 minutes.

@@ -21,6 +21,9 @@ Run     RTL                        Stage reached            WNS (ps)  TNS    Hol
 13 eco  three lanes, c3b5287       release, clean checkout  +41.0     0      +12.9      0             0        59%   51,762, equal to run 12
 14 eco  three lanes, c3b5287       release 1.0.1            +41.0     0      +5.3       0             0        59%   51,762, as run 13
 15      three lanes, c3b5287       detailed route, stopped  +31.8     0      +12.0      0             not run  n/a   1,632 hold buffers, 588 spares
+16      three lanes, c3b5287       GDS, whole sign-off      +45.6     0      +9.5       0             0        58%   48,870, port skew 56.4 ps
+16 eco  three lanes, c3b5287       release 1.1              +46.2     0      +9.5       0             0        58%   48,870, 9 clock Vt swaps
+17 eco  three lanes, c3b5287       GDS, whole sign-off      n/a       0      -12.7      0             0        n/a   clock padding, shift hold
 ======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
 
 Up to run 6, WNS and hold are at placement with ideal clocks, hold the worst of SS and FF before the
@@ -46,6 +49,8 @@ Records:
   check that read an empty report.
 - ``scan_order.rst``: runs 14 and 15, the chains in tree order, the hold margin from the flow-to-sign-off gap,
   and the SRAM clock lead.
-- ``routing_time.rst``: runs 14 and 15, where the router's markers sit and the global route's layer plan.
-- ``spare_cells.rst``: run 15, the spare-cell clusters.
+- ``routing_time.rst``: runs 14 to 17, where the router's markers sit, the global route's layer plan and
+  the attempts on detailed routing's time.
+- ``spare_cells.rst``: runs 15 and 16, the spare-cell clusters.
+- ``scan_order.rst``: the chains in tree order, the hold margin and the hold buffers by load (runs 14 to 16).
 - ``mutants.rst``: mutation survivors and the tests that answered them.

@@ -6,34 +6,64 @@ returns the 3x3 interfacing conductance and the history currents for the next st
 machine's rotor fluxes, torque, speed and angle by the trapezoidal rule. It is one flat hard macro in ASAP7
 at 900 MHz with six SRAM macros and three multiply-accumulate lanes, carrying six machines per step.
 
-![Routed design, runs 12 to 14](runs/vbr_engine_routed.png)
+![Routed design, run 16](runs/vbr_engine_routed.png)
 
-The L-shaped block after routing (run 12; runs 13 and 14 build the same layout): the SRAM row on the south
+The L-shaped block after routing (run 16, release 1.1): the SRAM row on the south
 edge of the long arm, the notch for the shaft model in the north-east corner, and the M5 to M9 supply grid
 over the logic.
 
-## After release 1.0.1: work toward release 1.1
+## Release 1.1
 
-Main carries work toward release 1.1, which is not released; release 1.0.1 stays buildable from commit
-727530c. The layout changes, with the same RTL, outline, limits and testbench:
+Release 1.1 is the commit that adds this section to main (after 09e31a0). It is a new layout of the same
+RTL, outline, limits and testbench: the scan chains restitched in clock-tree order after the tree
+(`flow/scripts/scan_restitch.tcl`), a hold margin of 12 ps sized from the gap between the flow and
+sign-off (`scripts/hold_gap`), the SRAM clocks aimed 125 ps before the register mean, a global-route layer
+plan with more reserve on M2 and M3 (`flow/scripts/route_plan.tcl`), 84 clusters of spare cells
+(`flow/scripts/spare_cells.tcl`), and an ECO step that moves the clock buffers over late registers to the
+faster Vt (`flow/scripts/eco.tcl`). Release 1.0.1 stays buildable from commit 727530c.
 
-- the scan chains are restitched in clock-tree order after the tree (`flow/scripts/scan_restitch.tcl`):
-  nine hops in ten between flops of one leaf buffer, against three in ten;
-- the hold margin is 12 ps, sized from run 14's gap between the flow's last repair and sign-off by
-  endpoint class (`scripts/hold_gap`), and the SRAM clocks are aimed 125 ps before the register mean;
-- global routing keeps more reserve on M2 and M3 and less above (`flow/scripts/route_plan.tcl`);
-- 84 clusters of spare cells (588 cells, 504 of them gates and flops) are placed after global placement
-  (`flow/scripts/spare_cells.tcl`), counted and listed by `make figures`;
-- detailed routing writes its marker report after every pass.
+Its release run is run 16. `make signoff` from a clean checkout at b54f997 with an empty `build/` (8
+threads) built the flow to the ECO's GDS; its whole sign-off run failed two checks: the record (cell area
+and wire moved more than 2%) and the port skew of `core_clk` at SS (56.4 ps for 55.6, ten shaft-port
+registers on one late leaf). The ECO step was added at 72bf2c1; in the same build the ECO stage ran again
+(nine clock buffers to SLVT; latest port register 36.4 ps after the mean), and a whole run with `--record`
+ended in SIGNOFF PASS (28 checks passed, none open) and renewed `runs/signoff.csv`. `make signoff-own`
+(scan flush, figures, four-state, tester-mode check) passed on that database, `make handoff` at dfd29d4,
+and `signoff run signoff/vbr_engine.toml --release` at 09e31a0, whose flow inputs equal b54f997's apart
+from the ECO script. Records: `runs/scan_order.rst` (hold), `runs/routing_time.rst` (detailed routing),
+`runs/spare_cells.rst`, `runs/release.rst` (section Run 16), `runs/runs.rst`.
 
-Run 15 is the first full run of this work, from a clean checkout at 44c4c11 (SRAM clock lead still
-100 ps). Its hold repairs put in 1,632 hold buffers (run 14: 4,578), of which 113 on scan hops; global
-routing left no overflow with 22% less demand on M2; detailed routing left 24,951 markers after its first
-pass (run 14: 33,794) and 153 after its sixth, but the first four passes took 61 minutes at 8 threads, and
-the run stopped with the session before routing ended: its routing time and sign-off are not known. A
-trial with the SRAM clocks 125 ps early left 935 hold buffers at global route with hold met.
+| Figure (sign-off unless named) | Release 1.0.1 (run 14) | Release 1.1 (run 16) |
+|---|---|---|
+| Placed cells | 51,762 | 48,870, of which 588 spare cells (48,282 without) |
+| Hold buffers (`make hold-buffers`) | 4,578 (8.8% of the cells) | 935 (1.9%) |
+| Loads of the hold buffers: SI, D, logic, SRAM | 3,057, 108, 505, 1 | 64, 125, 686, 5 |
+| Spare cells | none | 84 clusters, 504 gates and flops and 84 tie cells (1.20%) |
+| Cell area | 7,032.0 um2 | 6,865.9 um2 |
+| Power on the workload at TT (estimate) | 35.87 mW, 12.52 mW without the SRAMs | 36.11 mW, 12.76 mW without the SRAMs (clock 3.61 mW) |
+| Setup, `func` SS | +41.0 ps | +46.2 ps |
+| Hold, FF (`func`, `shift`, `capture`) | +12.9, +5.3, +12.9 ps | +9.5, +9.5, +9.5 ps |
+| Clock skew, `core_clk` SS (`make figures`) | 51.1 ps | 77.4 ps (limit 85) |
+| Port skew, `core_clk` SS | 22.5 ps | 36.4 ps (limit 55.6) |
+| Wire | 457,746 um | 471,883 um |
+| Detailed routing, wall | 11,816 s at 8 threads (run 13), 7,384 s at 12 | 8,090 s at 8 threads, 21 passes |
+| Flow from synthesis to the ECO's GDS, wall | 13,476 s at 8 threads (run 13) | 9,182 s at 8 threads (`make stage-times`) |
 
-Records: `runs/scan_order.rst`, `runs/routing_time.rst`, `runs/spare_cells.rst`.
+Aims of release 1.1:
+
+- Hold buffers at most a third of release 1.0's, hold met in every mode and corner: **met** (935, 20.4%).
+- Spare cells about 1% of the cells, through equivalence, LVS, scan and the cell ceiling: **met**; the
+  spare flops stay out of the chains (no scan check needs them), `make figures` counts and lists them.
+- Detailed routing under an hour at 8 threads with no marker left: **not met** (2 h 15 min). The tail of
+  passes sits on the register file's 32 clock gates and their root buffers, in one 4 x 6 um spot. Attempts
+  on record in `runs/routing_time.rst`: the layer plan (runs 15 and 16: fewer markers, same processor
+  time), a placement density of 0.55 (13% and 22% fewer markers after passes 1 and 2, 6% less processor
+  time), and padding of the clock cells (run 17, a clean rebuild at 0e3ba9e: detailed routing in 75 min
+  and 10 passes, the flow in 1 h 37 min, but sign-off missed hold in `shift` by 12.7 ps at FF, `scan_en`
+  into a register-file clock gate's SE, so it is not in the release). The first three passes route every
+  net and cost 41 to 44 minutes at 8 threads in every run.
+- `make signoff` from a clean checkout under 2 h 30 min: **not met** (the flow alone 2 h 33 min in run 16;
+  1 h 37 min in run 17).
 
 ## Release 1.0.1
 
@@ -73,38 +103,38 @@ an estimate.
 
 ## Targets and results
 
-All figures are from release 1.0.1's run (run 14) unless the row says otherwise. Its layout figures equal
-run 13's, the release run of release 1.0.
+All figures are from release 1.1's run (run 16, sign-off after its ECO at 72bf2c1) unless the row says
+otherwise. Release 1.0.1's are in section Release 1.1 and in `runs/release.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | at most 900 cycles a step, 2 machines a lane | 888 cycles, 2 machines a lane | sign-off, bench `+test=workload` |
 | Latency without contention | at most 80 cycles | 48 cycles | sign-off, bench `+test=latency` |
-| Setup at SS, 5% OCV | no negative slack | +41.0 ps (`func`, SS), no Vt swap | sign-off |
-| Hold at SS and FF | no negative slack | `func` +12.9 ps (FF), +24.8 ps (SS); `shift` +5.3 ps (FF, `scan_en` into a clock gate), +14.8 ps (SS); `capture` +12.9 ps (FF), +24.8 ps (SS) | sign-off |
+| Setup at SS, 5% OCV | no negative slack | +46.2 ps (`func`, SS) | sign-off |
+| Hold at SS and FF | no negative slack | `func`, `shift` and `capture` +9.5 ps (FF, a scan hop), +17.8 ps (TT), +30.6 ps (SS) | sign-off |
 | Slew, capacitance | within the Liberty limits at every corner | no pin over | sign-off |
-| Clock-pin slew | at most 60 ps at TT | 34.2 ps | sign-off |
-| Accumulate loop at SS, no exception | met | +148.0 ps worst lane, no exception | `make figures` |
-| SLVT share | at most 25% of cells | 6.3% | `make figures` |
-| Cells | about 50,000 placed | 51,762 placed, 44,946 after synthesis | sign-off |
-| Starting utilization | 54% | 54.2% of the L-shaped core from synthesis in run 10, 58.9% after routing | runs 10 and 14 |
+| Clock-pin slew | at most 60 ps at TT | 29.4 ps | sign-off |
+| Accumulate loop at SS, no exception | met | +148.4 ps worst lane, no exception | `make figures` |
+| SLVT share | at most 25% of cells | 6.8% | `make figures` |
+| Cells | about 50,000 placed | 48,870 placed (588 of them spare cells), 44,946 after synthesis | sign-off |
+| Starting utilization | 54% | 54.2% of the L-shaped core from synthesis in run 10, 58.0% after routing | runs 10 and 16 |
 | Die area | at most 22,538.8 um2 (frozen outline) | 22,539 um2 bounding box | sign-off |
-| Clock skew, `core_clk` | at most 85 ps (specification, Timing budgets) | 51.1 ps at SS, 45.6 ps at FF; mean insertion 326.3 ps at SS | `make figures` |
-| Port registers around the mean | sign-off's port skew | 22.5 ps at SS, 26.6 ps at FF | sign-off |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, 457,746 um, no router marker | sign-off |
+| Clock skew, `core_clk` | at most 85 ps (specification, Timing budgets) | 77.4 ps at SS, 65.0 ps at FF; mean insertion 333.6 ps at SS | `make figures` |
+| Port registers around the mean | sign-off's port skew | 36.4 ps at SS, 31.4 ps at FF | sign-off |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, 471,883 um, no router marker | sign-off |
 | Static IR drop | within 3% per rail, shared with the chip grid | 0.86% VDD, 0.79% VSS (estimate: SRAM power from Liberty and the specification's figures) | sign-off |
-| Power | | 35.9 mW on the workload at TT (estimate, same reason) | sign-off |
+| Power | | 36.1 mW on the workload at TT (estimate, same reason) | sign-off |
 | DRC, LVS | no error beyond a stock block's | pass; LVS by trace (the kit has no LVS deck) | sign-off |
 | Bench, coverage, mutants | pass | pass: 16 of 16 items, lines 100%, branches 99.5%, mutants 30 of 30 and 17 of 20 | sign-off |
-| Scan | full scan, 8 chains | 5,167 flops on 8 chains, flushed on the final netlist | `make scan-flush` |
-| Scan modes timed | every scan flop clocked in shift and capture | `shift` and `capture` at SS, TT and FF with no unconstrained endpoint; shift setup +893.9 ps (SS) | sign-off, `make check-modes` |
-| Record | figures within 2% of `runs/signoff.csv` | pass, 20 of 20 figures against run 14's renewed record | sign-off |
-| Hand-off views | each passes its own check | HANDOFF PASS: inputs, netlist, LEF, Liberty at SS, TT and FF (-7.7 to +9.2 ps of sign-off's port slacks, tolerance 10 ps); each check fails on its spoiled copy | `make handoff` |
+| Scan | full scan, 8 chains | 5,167 flops on 8 chains in clock-tree order, flushed on the final netlist | `make scan-flush` |
+| Scan modes timed | every scan flop clocked in shift and capture | `shift` and `capture` at SS, TT and FF with no unconstrained endpoint; shift setup +899.2 ps (SS) | sign-off, `make check-modes` |
+| Record | figures within 2% of `runs/signoff.csv` | renewed by run 16's whole run with `--record`; the release run compares with it | sign-off |
+| Hand-off views | each passes its own check | HANDOFF PASS: inputs, netlist, LEF, Liberty at SS, TT and FF (-6.0 to +7.1 ps of sign-off's port slacks, tolerance 10 ps); each check fails on its spoiled copy | `make handoff` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS in `func`, `shift` and `capture`, and the release bars pass | sign-off, `--release` |
 
 The exit criteria of the release: sign-off passes on the block; the accumulate loop meets setup at SS with
 OCV and no timing exception (+148.0 ps); the SLVT share is at most 25% (6.3%); the sustained workload
-shows two machines per lane in each step of at most 900 cycles (888). All four are met by runs 13 and 14.
+shows two machines per lane in each step of at most 900 cycles (888). All four are met by runs 13, 14 and 16.
 
 The block is flat, so there is no hierarchy to time across and no partition of its own to sign off.
 
@@ -149,11 +179,11 @@ run 10, clock sinks kept near their leaves, buffered scan outputs, a Vt-only ECO
 database, the hand-off views with their checks (`make handoff`), the integration notes, and the release
 runs of releases 1.0 and 1.0.1.
 
-Open, none of them a target: the routing hot spot in the crossbar (x 96 to 108 um, y 51 to 60 um), which
-keeps detailed routing at about 2 h 54 min at 8 threads (2 h 3 min at 12 in run 14); capture at speed is
+Open, none of them a target: the routing hot spot at the register file's clock gates (x 20 to 24 um,
+y 34 to 40 um), which keeps detailed routing at 2 h 15 min at 8 threads (run 16); padding the clock cells
+cut it to 75 min in run 17 but cost hold in `shift` (`runs/routing_time.rst`); capture at speed is
 not timed; the saturation unit negates an SRAM offset ahead of its capture register, so that read path
-leans on the early SRAM clock rather than on a register before use (specification, Memories); 4,578 hold
-buffers from the 20 ps hold margin; three mutants survive, each argued unobservable in
+leans on the early SRAM clock rather than on a register before use (specification, Memories); three mutants survive, each argued unobservable in
 `runs/mutants.rst`.
 
 RTL changes after the freeze at a1f98f9:
@@ -172,7 +202,7 @@ It runs the testbench, coverage, the mutation check and the flow through placeme
 check (and its failing case), the tester modes' stage check (`make check-modes`, and its failing case)
 and `signoff run --early` on the placed database.
 
-`make signoff` runs outside CI (4 h 15 min in run 13 at 8 threads; run 14's flow took 2 h 19 min at 12). It builds everything from a clean checkout to the ECO's GDS (`make synth`,
+`make signoff` runs outside CI (4 h 15 min in run 13 at 8 threads; run 16's flow took 2 h 33 min at 8). It builds everything from a clean checkout to the ECO's GDS (`make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, each saving its database under `build/flow`),
 runs `signoff run` over every group and the three modes, and runs the project's own scripts on the final
 netlist: `make scan-flush` (scan shift flush of every chain), `make figures` (SLVT share, cell count,
