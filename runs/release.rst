@@ -193,7 +193,11 @@ run with ``--record`` ended in::
 SS on one driver without parasitics: a delay buffer of the tree (``delaybuf_3_core_clk``) whose net has
 no load and so no wire; the check now counts such a driver with the unconnected outputs. Then: HANDOFF
 PASS, Liberty within -6.0 to +7.1 ps of sign-off's port slacks. ``signoff run --release`` ran at 09e31a0,
-whose flow inputs equal b54f997's but for the ECO script.
+whose flow inputs equal b54f997's but for the ECO script. It ended in::
+
+    SIGNOFF PASS vbr_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the locked files (3 of 3) and the record (20 of 20) compared.
 
 Stage wall times (``make stage-times``, 8 threads): synthesis 129 s, floorplan 44 s, placement 372 s, clock
 tree 116 s, global route 315 s, detailed route 8,090 s, fill and final 64 s, ECO report and GDS 52 s;

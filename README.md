@@ -30,7 +30,8 @@ registers on one late leaf). The ECO step was added at 72bf2c1; in the same buil
 ended in SIGNOFF PASS (28 checks passed, none open) and renewed `runs/signoff.csv`. `make signoff-own`
 (scan flush, figures, four-state, tester-mode check) passed on that database, `make handoff` at dfd29d4,
 and `signoff run signoff/vbr_engine.toml --release` at 09e31a0, whose flow inputs equal b54f997's apart
-from the ECO script. Records: `runs/scan_order.rst` (hold), `runs/routing_time.rst` (detailed routing),
+from the ECO script: SIGNOFF PASS, 29 checks passed and none open (lock 3 of 3, record 20 of 20), in
+`func`, `shift` and `capture` at SS, TT and FF. The block is signed off at release 1.1. Records: `runs/scan_order.rst` (hold), `runs/routing_time.rst` (detailed routing),
 `runs/spare_cells.rst`, `runs/release.rst` (section Run 16), `runs/runs.rst`.
 
 | Figure (sign-off unless named) | Release 1.0.1 (run 14) | Release 1.1 (run 16) |
