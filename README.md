@@ -14,7 +14,7 @@ over the logic.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section to main (after 09e31a0). It is a new layout of the same
+Release 1.1 is commit 067a71b (its flow and constraints are those of 09e31a0). It is a new layout of the same
 RTL, outline, limits and testbench: the scan chains restitched in clock-tree order after the tree
 (`flow/scripts/scan_restitch.tcl`), a hold margin of 12 ps sized from the gap between the flow and
 sign-off (`scripts/hold_gap`), the SRAM clocks aimed 125 ps before the register mean, a global-route layer
