@@ -187,22 +187,26 @@ Register map
 ------------
 
 Addresses are 14-bit word addresses. An address outside the map is acknowledged, a write to it is ignored
-and a read returns 0. The same holds for writes to the read-only registers.
+and a read returns 0. The same holds for writes to the read-only registers and fields, except that a write
+to STATUS with bit 2 at 1 clears STATUS.SATURATED (write one to clear).
 
-==============  ========  ======  ==============================================
-Address         Name      Access  Contents
-==============  ========  ======  ==============================================
-0x0000          CTRL      rw      run control
-0x0001          STATUS    ro      engine state and step count
-0x0002          CONFIG    ro      size of this instance
-0x0003          STAGING   rw      low half of the next 64-bit memory write
-0x1000-0x11FF   SATD      rw      d-axis saturation table, 256 words
-0x1200-0x13FF   SATQ      rw      q-axis saturation table, 256 words
-0x1400-0x15FF   SINA      rw      sine table A, 256 words
-0x1600-0x17FF   SINB      rw      sine table B, 256 words
-0x1800-0x18FF   PARAM     rw      parameters, 128 words
-0x1900-0x19FF   STATE     rw      state, 128 words
-==============  ========  ======  ==============================================
+==============  ========  =======  ==============================================
+Address         Name      Access   Contents
+==============  ========  =======  ==============================================
+0x0000          CTRL      rw       run control
+0x0001          STATUS    rw1c     engine state, step count and saturation flag
+0x0002          CONFIG    ro       size and revision of this instance
+0x0003          STAGING   rw       low half of the next 64-bit memory write
+0x1000-0x11FF   SATD      rw       d-axis saturation table, 256 words
+0x1200-0x13FF   SATQ      rw       q-axis saturation table, 256 words
+0x1400-0x15FF   SINA      rw       sine table A, 256 words
+0x1600-0x17FF   SINB      rw       sine table B, 256 words
+0x1800-0x18FF   PARAM     rw       parameters, 128 words
+0x1900-0x19FF   STATE     rw       state, 128 words
+==============  ========  =======  ==============================================
+
+Access ro is read-only, rw is read and write, and rw1c is read, with a write of 1 clearing the bit and a
+write of 0 leaving it.
 
 =======  =======  ======  =====  ===============================================================
 Reg      Bits     Access  Reset  Field
@@ -211,18 +215,52 @@ CTRL     [0]      rw      0      RUN, 1 runs the engine, 0 stops it at the next 
 CTRL     [31:1]   ro      0      reserved
 STATUS   [0]      ro      0      RUNNING, the engine is not stopped
 STATUS   [1]      ro      0      ACTIVE, a slot or a prologue is in progress
-STATUS   [15:2]   ro      0      reserved
+STATUS   [2]      rw1c    0      SATURATED, sticky: a lane's write-back has saturated since the flag
+                                 was last cleared (see Saturation flag)
+STATUS   [15:3]   ro      0      reserved
 STATUS   [31:16]  ro      0      STEPS, steps completed since the last core reset, wraps at 2^16
 CONFIG   [3:0]    ro             ``LANES``
 CONFIG   [7:4]    ro             machines M
 CONFIG   [23:8]   ro             slot cycles S
-CONFIG   [31:24]  ro             reserved, 0
+CONFIG   [31:24]  ro             REVISION, 1 from the revision that added STATUS.SATURATED, 0 before
 STAGING  [31:0]   rw      none   staging register, kept through both resets
 =======  =======  ======  =====  ===============================================================
 
-CONFIG reads ``0x0000_9463`` with three lanes and ``0x0000_7084`` with four. The reset values are set by
+CONFIG reads ``0x0100_9463`` with three lanes and ``0x0100_7084`` with four. The reset values are set by
 the core reset. STAGING has no reset value. Neither reset changes it, and after power-up it is undefined
 until the host writes it.
+
+Saturation flag
+---------------
+
+STATUS.SATURATED tells the host that a result did not fit. It is set when any lane's write-back saturates,
+that is when the rounded result lies outside [-2^31, 2^31 - 1] and the lane writes back -2^31 or 2^31 - 1
+with a remainder of 0 (specification, section Arithmetic). Saturation of the 48-bit accumulator on a term
+does not set it by itself: an accumulator that saturated on a term and came back into range before its
+write-back does not set the flag.
+
+* Latency. A saturating write-back writes the lane's result at a ``core_clk`` edge n. A register in the
+  lane takes the event at the same edge, and the flag is set at edge n + 1. A STATUS read whose decode cycle
+  (the core cycle after the synchronized request) begins at edge n + 1 or later returns the flag at 1,
+  unless a clear is decoded in between. The flag never delays a step or a result.
+* Steps. Every write-back of a step sets the flag no later than the edge at which STEPS counts that step,
+  so a STATUS read that returns STEPS = k includes every saturation of the prologue and of steps 1 to k
+  since the last clear. The schedule guarantees this: no last term of an accumulation issues after row
+  S - 6 (specification, section Schedule).
+* Clear. A write to STATUS with bit 2 at 1 clears the flag, and the write's other bits are ignored. A write
+  with bit 2 at 0 changes nothing. A clear whose decode cycle begins at edge d removes the write-backs up
+  to edge d - 1 and keeps those from edge d on, so a set in the clear's own cycle wins. A saturation
+  between the host's read of STATUS and its clear is cleared with the one that the host read, as with any
+  single-bit flag.
+* Resets. The core reset clears the flag. The lane registers have no reset, but every write-back stage is
+  cleared at the first edge of a core reset, so they hold 0 from the second edge on, and the flag is 0
+  after any core reset of the specified length. The configuration reset keeps the flag, as it keeps the
+  rest of STATUS. A STATUS write that the core decodes while the configuration reset is asserted in the
+  core clears nothing. A clear that the host holds across a reset is carried out again after it, like any
+  held request (see Requests that meet).
+* After scan shift the flag is undefined until the next core reset.
+
+The reference model gives the flag at the end of every step (``tests/cases/*/status.hex``).
 
 Memory words
 ------------
@@ -413,8 +451,12 @@ order is free, either outcome can happen and the testbench must accept both.
        again after the reset.
    * - Request that the host holds across either reset
      - Carried out once after both domains are out of reset. If the core carried it out before the reset, it
-       is carried out again. Every access gives the same result when repeated, because neither reset
-       changes STAGING or the memories.
+       is carried out again. Every access but a STATUS clear gives the same result when repeated, because
+       neither reset changes STAGING or the memories.
+   * - STATUS clear that the host holds across a configuration reset
+     - The engine keeps running through that reset, so the clear can take effect before the reset and again
+       after it, and a saturation between the two is lost. After a configuration reset the host cannot tell
+       whether an unacknowledged clear took effect, and should read STATUS before clearing again.
    * - Stream beat offered during a core reset
      - Not accepted. Beats that the input buffers held are discarded, as are queued output beats. The
        streams then start over at machine 0 (see Resets).

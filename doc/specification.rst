@@ -411,7 +411,10 @@ which writes back as the largest value. The operation list therefore fixes the o
 
 After the last term the lane writes back r = acc >>> 13, rounded to nearest with ties to even on the 13
 dropped bits, and saturated to [-2^31, 2^31 - 1]. It also keeps the remainder rem = acc - (r <<< 13), a raw
-32-bit integer in units of 2^-40 in the range [-2^12, 2^12]. When the write-back saturates, rem is 0.
+32-bit integer in units of 2^-40 in the range [-2^12, 2^12]. When the write-back saturates, rem is 0, and
+the write-back sets the sticky flag STATUS.SATURATED (interface specification, section Saturation flag).
+Only the write-back's saturation sets it: an accumulator that was clamped by sat48 on a term and came back
+into the 32-bit range before its write-back does not.
 
 Integrator remainders
 ---------------------
@@ -598,6 +601,9 @@ With ``ANG_FRAC`` the sine of the angle is SIN_VAL + SIN_SLOPE x ANG_FRAC, and t
 COS_VAL + COS_SLOPE x ANG_FRAC. Linear interpolation over 256 points is accurate to (2 pi/256)^2/8, about
 7.5e-5. The saturated flux of an axis is slope x psi + offset.
 
+No last term of an accumulation issues after row S - 6. Its write-back then sets STATUS.SATURATED no later
+than the edge that ends the slot, so a STATUS read never shows a step count without that step's saturation.
+
 The schedule is checked against these rules and against the reference model by ``model/check_schedule.py``
 (section Verification).
 
@@ -639,7 +645,9 @@ The host side of the register port (``vbr_cfg_bridge``) runs on ``cfg_clk``. It 
 two-flop synchronizer, reads the held bundle, makes the access, and returns the read data in core flops with
 an acknowledge toggle that is synchronized back. The bundle stays stable from the toggle until the
 acknowledge, so it needs no synchronizer of its own. The registers (CTRL, STATUS, CONFIG, STAGING) are in the
-core domain. STAGING has no reset and changes only on a register-port write to it or to a low half, so a
+core domain. STATUS.SATURATED is set from the lanes' saturation registers and cleared by a decoded
+write to STATUS with bit 2 at 1 that the configuration reset does not suppress; a set wins over a clear in the
+same cycle. STAGING has no reset and changes only on a register-port write to it or to a low half, so a
 low half written before a reset of either domain pairs with the high half written after it. After power-up
 it is undefined until the host writes it.
 

@@ -179,6 +179,8 @@ def rule_problems(table):
             problems.append(f"state read and write in row {c}")
         if any(row["iss"]) and c > slot - 5:
             problems.append(f"lane issue in row {c} ends after the slot")
+        if any(row["last"]) and c > slot - 6:
+            problems.append(f"last term in row {c} sets STATUS.SATURATED after the step count")
         if row["we"][0] and row["we"][1] and row["wa"][0] == row["wa"][1]:
             problems.append(f"both write ports on one word in row {c}")
     return problems

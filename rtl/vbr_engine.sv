@@ -107,6 +107,8 @@ module vbr_engine #(
     .core_rdata (core_rdata)
   );
 
+  logic [LANES-1:0] lane_saturated;
+
   vbr_reg_port #(
     .LANES (LANES)
   ) u_reg_port (
@@ -128,7 +130,8 @@ module vbr_engine #(
     .memory_address (host_address),
     .memory_wdata (host_wdata),
     .memory_grant (host_grant),
-    .memory_rdata (memory_rdata)
+    .memory_rdata (memory_rdata),
+    .lane_saturated (lane_saturated)
   );
 
   // Sequencer
@@ -394,7 +397,8 @@ module vbr_engine #(
       .operand_b (lane_b[k]),
       .preload (lane_p[k]),
       .result (lane_result[k]),
-      .remainder (lane_remainder[k])
+      .remainder (lane_remainder[k]),
+      .write_saturated (lane_saturated[k])
     );
   end
 

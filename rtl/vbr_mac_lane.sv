@@ -14,7 +14,8 @@ module vbr_mac_lane (
   input  logic [31:0] operand_b,
   input  logic [31:0] preload,
   output logic [31:0] result,
-  output logic [31:0] remainder
+  output logic [31:0] remainder,
+  output logic        write_saturated
 );
 
   localparam int DIGITS = 16;
@@ -435,6 +436,13 @@ module vbr_mac_lane (
         remainder <= {{19{round_up}}, dropped};
       end
     end
+  end
+
+  // Saturated write-back for STATUS.SATURATED. This one flop runs on the free clock, since on the gated
+  // clock it would hold its last value once the gate closes. It has no reset and is flushed by the
+  // second edge of a core reset.
+  always_ff @(posedge clk) begin
+    write_saturated <= writeback_due & overflow;
   end
 
 endmodule

@@ -26,7 +26,9 @@ module vbr_reg_port #(
   output logic [7:0]  memory_address,
   output logic [63:0] memory_wdata,
   input  logic        memory_grant,
-  input  logic [5:0][63:0] memory_rdata
+  input  logic [5:0][63:0] memory_rdata,
+
+  input  logic [LANES-1:0] lane_saturated
 );
 
   localparam logic [13:0] ADDRESS_CTRL = 14'h0000;
@@ -37,6 +39,7 @@ module vbr_reg_port #(
   localparam logic [3:0] CONFIG_LANES = 4'(LANES);
   localparam logic [3:0] CONFIG_MACHINES = 4'(vbr_pkg::machines(LANES));
   localparam logic [15:0] CONFIG_SLOT_CYCLES = 16'(vbr_pkg::slot_cycles(LANES));
+  localparam logic [7:0] CONFIG_REVISION = 8'd1;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -60,6 +63,8 @@ module vbr_reg_port #(
   logic [2:0]  memory_select;
   logic [7:0]  word_address;
   logic [63:0] selected_word;
+  logic   saturated;
+  logic   saturated_clear;
 
   assign clear = rst | cfg_rst;
 
@@ -167,6 +172,14 @@ module vbr_reg_port #(
     end
   end
 
+  // STATUS.SATURATED: sticky, write one to clear, and a set wins over a clear. The configuration reset
+  // keeps it, so a clear is dropped while that reset is asserted, as the CTRL write is.
+  assign saturated_clear = state == DECODE && we_q && !cfg_rst && address_q == ADDRESS_STATUS && wdata_q[2];
+
+  always_ff @(posedge clk) begin
+    saturated <= !rst && (|lane_saturated || (saturated && !saturated_clear));
+  end
+
   // STAGING has no reset, so that a low half written before either reset still pairs with the high
   // half written after it.
   always_ff @(posedge clk) begin
@@ -181,8 +194,8 @@ module vbr_reg_port #(
     end else if (state == DECODE) begin
       case (address_q)
         ADDRESS_CTRL: read_data <= {31'd0, run};
-        ADDRESS_STATUS: read_data <= {steps, 14'd0, active, running};
-        ADDRESS_CONFIG: read_data <= {8'd0, CONFIG_SLOT_CYCLES, CONFIG_MACHINES, CONFIG_LANES};
+        ADDRESS_STATUS: read_data <= {steps, 13'd0, saturated, active, running};
+        ADDRESS_CONFIG: read_data <= {CONFIG_REVISION, CONFIG_SLOT_CYCLES, CONFIG_MACHINES, CONFIG_LANES};
         ADDRESS_STAGING: read_data <= staging;
         default: read_data <= 32'd0;
       endcase
