@@ -9,17 +9,13 @@ resets and the test controls off the south edge. The block has one supply pair, 
 and two active-low resets, and it holds every port in a flop of its own.
 
 These notes give the top level what it needs to place, power, clock and time the block. Each figure
-names the run it comes from. The layout figures are from run 13, the release run of release 1.0,
-built from a clean checkout from synthesis through the ECO stage. Its RTL is the frozen RTL (commit
-a1f98f9) with the one change after the freeze (commit c3b5287, STAGING kept across resets). Run 13
-repeats run 12 exactly, database for database, and its whole sign-off run ends in SIGNOFF PASS.
-Release 1.1 (run 16, from a clean checkout) is a new layout of the same RTL: sections Scan and Spare
-cells give its chains and spare cells; the other layout figures below are still run 13's unless a section
-names run 16, and the README's table gives run 16's sign-off figures.
-Release 1.0.1 (run 14, also from a clean checkout) changed only the constraints of the tester modes and
-built the same layout again: every sign-off figure of the layout (cells, wire, setup, power, skew) equals
-run 13's, and the scan-mode figures in section Scan and the hand-off check in section Hand-off views are
-run 14's. Section Estimates and open checks lists what rests on an estimate and what was not checked.
+names the run it comes from. The layout is run 16's, the release run of release 1.1, built from a clean
+checkout from synthesis through the ECO stage and signed off after its ECO (commit 72bf2c1, SIGNOFF
+PASS). Its RTL is the frozen RTL (commit a1f98f9) with the one change after the freeze (commit c3b5287,
+STAGING kept across resets). Every table below is measured on run 16's final database and its sign-off
+reports. Releases 1.0 and 1.0.1 (runs 13 and 14) carry an older layout of the same RTL, and the prose
+names them where it compares. Section Estimates and open checks lists what rests on an estimate and what
+was not checked.
 
 
 Outline and keep-outs
@@ -63,7 +59,7 @@ neighbouring bits of a bus on different layers. On the vertical edges they are o
 run horizontally, and on the horizontal edges on M5 and M7, which run vertically, so a top-level wire
 reaches every pin straight from outside.
 
-The table lists the 431 signal ports of run 13 by bus. A position is the pin centre along its edge
+The table lists the 431 signal ports of run 16 by bus. A position is the pin centre along its edge
 (y on a vertical edge, x on a horizontal one). Every bus runs from bit 0 at its first position to its
 highest bit at its last.
 
@@ -118,7 +114,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the six SRA
 power switch and no second domain. It is timed at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C). The grid runs from M1 and M2 rails through M5, M6 and M7 straps up to an M8 and M9 mesh, and the
 specification, section Power grid, gives every layer. The two top layers are these (from the grid script,
-positions from the database of run 13):
+positions from the database of run 16):
 
 .. list-table::
    :header-rows: 1
@@ -157,16 +153,16 @@ the chip's supply to every cell. The block's share is its measured drop, and the
 chip grid up to the M9 pins. With 0.70 V the limit is 21.0 mV.
 
 =====  ====================================================  ========================
-Rail   Block, from its M9 pins (run 13)                      Left for the chip grid
+Rail   Block, from its M9 pins (run 16, estimate)            Left for the chip grid
 =====  ====================================================  ========================
 VDD    0.86%, 6.04 mV, worst at the first sine-table SRAM    2.14%, 15.0 mV
-VSS    0.79%, 5.54 mV, worst at the parameter SRAM           2.21%, 15.5 mV
+VSS    0.79%, 5.55 mV, worst at the parameter SRAM           2.21%, 15.5 mV
 =====  ====================================================  ========================
 
-The analysis is static, at TT, with the activity of the workload run (35.9 mW in all, about 51 mA).
-The SRAMs count their Liberty power on that run plus the specification's figures (1.5 mW for each 256x64
-and 1.0 mW for each 128x64), 23.3 mW of the total. Both the drop and the current are
-therefore estimates.
+The analysis is static, at TT, with the activity of the workload run (36.1 mW in all, about 52 mA, run
+16's sign-off). The SRAMs count their Liberty power from the kit's typical-only views on that run plus
+the specification's figures (1.5 mW for each 256x64 and 1.0 mW for each 128x64), 23.4 mW of the total.
+Both the drop and the current are therefore estimates.
 
 
 Clocks
@@ -177,41 +173,43 @@ Clocks
 Both pins are on the south edge on M7, ``cfg_clk`` at x = 11.472 um and ``core_clk`` at x = 42.832 um.
 Each feeds a tree of LVT buffers inside the block. ``core_clk`` also reaches 40 clock gates and the six
 SRAM clock pins, each SRAM through a buffer of its own. Both clocks are constrained with a 50% duty
-cycle, and the least pulse-width slack is +477 ps at SS (run 13).
+cycle, and the least pulse-width slack is +472.5 ps at SS (run 16, sign-off).
 
 Insertion delay is the clock arrival at the sink clock pins with extracted parasitics, with the clock pin
-driven by a ``BUFx2_ASAP7_75t_R`` as in the constraints, from ``make figures`` on run 13. The means
-of the registers equal sign-off's at every corner.
+driven by a ``BUFx2_ASAP7_75t_R`` as in the constraints, from ``make figures`` on run 16's final
+database. The means of the registers equal sign-off's at every corner. The ``core_clk`` registers include
+the 84 spare flops (section Spare cells). The SRAM clock rows are estimates, since the kit gives the
+SRAMs a typical view only, whose clock pin load is used at every corner.
 
 ==========================  ======  =========  =========================  =========
 Sinks                       Corner  Count      Min, mean, max (ps)        Skew (ps)
 ==========================  ======  =========  =========================  =========
-``core_clk`` registers      SS      5,027      303.9, 326.3, 355.0        51.1
-``core_clk`` registers      TT      5,027      220.8, 238.3, 267.7        46.9
-``core_clk`` registers      FF      5,027      173.0, 189.4, 218.6        45.6
-``core_clk`` clock gates    SS      40         183.5, 235.4, 274.5
-``core_clk`` clock gates    TT      40         131.6, 168.9, 208.2
-``core_clk`` clock gates    FF      40         103.1, 132.5, 171.0
-``core_clk`` SRAM clocks    SS      6          233.9, 265.3, 308.2
-``core_clk`` SRAM clocks    TT      6          169.1, 201.5, 244.3
-``core_clk`` SRAM clocks    FF      6          133.8, 166.4, 208.6
-``cfg_clk`` registers       SS      140        100.9, 102.5, 104.1        3.2
-``cfg_clk`` registers       TT      140        72.7, 73.9, 75.1           2.4
-``cfg_clk`` registers       FF      140        56.7, 57.8, 58.8           2.1
+``core_clk`` registers      SS      5,111      292.6, 333.6, 369.9        77.4
+``core_clk`` registers      TT      5,111      210.9, 245.5, 278.4        67.5
+``core_clk`` registers      FF      5,111      165.2, 196.3, 230.2        65.0
+``core_clk`` clock gates    SS      40         178.2, 238.2, 277.8
+``core_clk`` clock gates    TT      40         127.2, 172.1, 214.1
+``core_clk`` clock gates    FF      40         99.1, 136.0, 177.7
+``core_clk`` SRAM clocks    SS      6          200.3, 260.6, 319.3
+``core_clk`` SRAM clocks    TT      6          150.1, 199.0, 254.3
+``core_clk`` SRAM clocks    FF      6          122.8, 164.9, 217.7
+``cfg_clk`` registers       SS      140        102.1, 103.8, 105.4        3.3
+``cfg_clk`` registers       TT      140        72.9, 74.6, 75.9           2.9
+``cfg_clk`` registers       FF      140        56.6, 58.3, 59.4           2.8
 ==========================  ======  =========  =========================  =========
 
-The SRAM clocks arrive before the registers' mean, by 61 ps at SS, 37 ps at TT and 23 ps at FF. The clock tree aims them
+The SRAM clocks arrive on average 73 ps before the registers' mean at SS, 47 ps at TT and 31 ps at FF. The clock tree aims them
 early on purpose, which gives the paths that read an SRAM more of the period (specification, section
 Clock tree).
 
 Every port budget below counts from the mean arrival at the block's registers, not from the clock pin. That
-mean is the latency that the top level balances against: 326.3 ps (SS), 238.3 ps (TT) and 189.4 ps (FF) for
-``core_clk``, and 102.5, 73.9 and 57.8 ps for ``cfg_clk``. The top-level tree should bring the clock to each
+mean is the latency that the top level balances against: 333.6 ps (SS), 245.5 ps (TT) and 196.3 ps (FF) for
+``core_clk``, and 103.8, 74.6 and 58.3 ps for ``cfg_clk`` (run 16). The top-level tree should bring the clock to each
 neighbour's port flops at the same time as it reaches the block's registers, which means reaching the
 block's clock pin earlier by that latency. Any difference comes straight off the budget of one direction (a
 neighbour clocked late uses up the block's input budget and adds to its output budget by the same amount).
-The port registers of ``core_clk`` arrive within 22.5 ps of the mean at SS, 25.4 ps at TT and 26.6 ps at FF,
-and those of ``cfg_clk`` within 1.6 ps (run 13, sign-off). The specification plans for 30 ps (section
+The port registers of ``core_clk`` arrive within 36.4 ps of the mean at SS, 32.3 ps at TT and 31.4 ps at FF,
+and those of ``cfg_clk`` within 1.7 ps (run 16, sign-off). The specification plans for 30 ps (section
 Ports), and sign-off allows 5% of the period (55.6 ps and 250 ps).
 
 
@@ -222,7 +220,7 @@ The budgets are set in ``constraints/vbr_engine.func.sdc`` as input and output d
 register arrival of the port's clock. Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the
 constraints, and every output drives 10 fF, the shaft outputs 5 fF. The specification, section Timing
 budgets, derives what each budget leaves inside the block. The slack columns are sign-off's figures in
-the ``func`` mode for run 13, setup at SS and hold at FF.
+the ``func`` mode for run 16, setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -238,52 +236,52 @@ the ``func`` mode for run 13, setup at SS and hold at FF.
      - core_clk
      - 500, 0
      - network solver
-     - +57.6 (1)
-     - +24.5
+     - +46.2 (1)
+     - +25.2
    * - network outputs: ``net_in_ready``, ``net_out_valid``, ``net_out_data``
      - core_clk
      - 500, 0
      - network solver
-     - +333.3
-     - +41.7
+     - +337.2
+     - +38.6
    * - shaft inputs: ``shaft_in_valid``, ``shaft_in_data``, ``shaft_out_ready``
      - core_clk
      - 390, 0
      - shaft model
-     - +163.3 (2)
-     - +22.3
+     - +96.7 (2)
+     - +25.5
    * - shaft outputs: ``shaft_in_ready``, ``shaft_out_valid``, ``shaft_out_data``
      - core_clk
      - 390, 0
      - shaft model
-     - +310.1
-     - +36.8
+     - +295.3
+     - +50.9
    * - register inputs: ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - cfg_clk
      - 2000, 0
      - host
-     - +2694
-     - +23.6
+     - +2709
+     - +11.9
    * - register outputs: ``reg_ack``, ``reg_rdata``
      - cfg_clk
      - 2000, 0
      - host
-     - +2668
-     - +52.2
+     - +2656
+     - +52.9
    * - scan inputs: ``scan_in``
      - chain's clock
      - 500, 0 (chains 0 to 6), 2000, 0 (chain 7)
      - tester
-     - +320.8
-     - +19.9
+     - +317.2
+     - +16.9
    * - scan outputs: ``scan_out``
      - chain's clock
      - 500, 0 (chains 0 to 6), 2000, 0 (chain 7)
      - tester
-     - +220.5
-     - +55.8
+     - +262.0
+     - +72.3
 
-(1) ``net_out_ready`` into the write enables of the network output queue. (2) ``shaft_out_ready`` into
+(1) ``net_out_ready`` into an entry of the network output queue. (2) ``shaft_out_ready`` into
 the shaft output register. For inputs, sign-off lists the worst path of each endpoint, so an input
 figure is the least slack among endpoints whose worst path starts at that interface. Hold is checked
 with a minimum external delay of 0.
@@ -379,14 +377,14 @@ reset synchronizers. Stuck-at capture runs both clocks at 10 ns with ``scan_en``
 high: every flop takes its data input and every clock gate follows its functional enable. In functional
 operation both pins must be held low. The specification, section Modes, gives the three modes.
 
-Sign-off times both tester modes at SS, TT and FF with every scan flop clocked (release 1.0.1, run 14):
+Sign-off times both tester modes at SS, TT and FF with every scan flop clocked (release 1.1, run 16):
 
 =========  ======================  ======================  ======================================
 Mode       Setup, SS               Hold, SS / FF           Worst hold endpoint at FF
 =========  ======================  ======================  ======================================
-shift      +893.9 ps               +14.8 / +5.3 ps         ``scan_en`` into a register-file word's
-                                                           clock gate (SE)
-capture    +893.9 ps               +24.8 / +12.9 ps        a scan hop into a register-file word (SI)
+shift      +899.2 ps               +30.6 / +9.5 ps         a scan hop in lane 1
+                                                           (``g_lane[1].u_lane.sum_high[0]``, SI)
+capture    +899.2 ps               +30.6 / +9.5 ps         the same scan hop
 =========  ======================  ======================  ======================================
 
 Capture at speed (launch on capture at 900 MHz) is not timed; a transition-fault test needs it first.
@@ -422,8 +420,8 @@ saturation unit     80 (93.4, 48.9), 81 (85.6, 45.6), 82 (83.7, 38.9), 83 (85.6,
 Estimates and open checks
 =========================
 
-The whole sign-off run on run 13 ends in SIGNOFF PASS: every check of both modes at SS, TT and FF
-passed, and nothing stands open. So does run 14's, in all three modes. These figures rest on an estimate:
+The whole sign-off run on run 16 ends in SIGNOFF PASS: every check of the three modes at SS, TT and FF
+passed, and nothing stands open. These figures rest on an estimate:
 
 .. list-table::
    :header-rows: 1
@@ -433,11 +431,12 @@ passed, and nothing stands open. So does run 14's, in all three modes. These fig
      - Estimate
    * - SRAM timing
      - The kit gives ``fakeram_256x64`` and ``fakeram7_128x64`` a typical view only. It is used at every
-       corner with a 10% derate. The worst setup path of the block (+41.0 ps at SS) ends at the write data
-       of the state SRAM, and the SRAM read paths rest on the same views.
+       corner with a 10% derate. The SRAM read and write paths, the SRAM clock insertion and the SRAM
+       rows of the clock table rest on these views. The worst setup path of the block (+46.2 ps at SS,
+       run 16) runs from ``net_out_ready`` into the network output queue and meets no SRAM.
    * - SRAM power
-     - Liberty power on the workload plus the specification's 1.5 mW and 1.0 mW per macro, 23.3 mW of the
-       35.9 mW. The power and the IR drop are estimates.
+     - Liberty power on the workload plus the specification's 1.5 mW and 1.0 mW per macro, 23.4 mW of the
+       36.1 mW (run 16). The power and the IR drop are estimates.
    * - SRAM layout
      - The kit has no layout of either macro. The GDS carries both as empty cells, and DRC and LVS see
        them as their LEF pins. ``fakeram7_128x64`` has no simulation model in the kit, and every simulation
@@ -472,7 +471,7 @@ These checks did not run, or ran in part:
    * - Supply
      - IR drop is static. No dynamic drop was analysed.
    * - Flat timing at the top
-     - The block was timed alone, not inside a top level. Its least hold slack is +12.9 ps at FF, and a
+     - The block was timed alone, not inside a top level. Its least hold slack is +9.5 ps at FF (run 16), and a
        flat analysis of the top must time hold across the block's ports again with its SPEF.
 
 Hand-off views
@@ -559,7 +558,8 @@ both extremes at ``shaft_out_ready``; 9 input hold figures (6 at SS, 3 at TT) we
 timing. The model reads input hold up to 7.7 ps worse than sign-off and output setup up to 4.6 ps worse,
 and output hold and input setup up to 5.1 and 9.2 ps better. On run 14 (release 1.0.1, the same layout)
 ``make handoff`` passed again with the same range, -7.7 to +9.2 ps, and wrote 17 views (the SDCs of three
-modes and the tester modes' shared file among them).
+modes and the tester modes' shared file among them). On run 16 (release 1.1) every port came within
+-6.0 to +7.1 ps of sign-off's port slacks.
 
 The models leave out the ``shift`` and ``capture`` modes, the crossings between the two clocks (inside the block), and the
 reset pins, which end only in the bound to their synchronizers (section Port budgets). The SDCs take

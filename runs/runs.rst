@@ -52,5 +52,6 @@ Records:
 - ``routing_time.rst``: runs 14 to 17, where the router's markers sit, the global route's layer plan and
   the attempts on detailed routing's time.
 - ``spare_cells.rst``: runs 15 and 16, the spare-cell clusters.
+- ``clock_skew.rst``: runs 14 to 16, the sinks that set ``core_clk``'s skew and the steps that moved them.
 - ``scan_order.rst``: the chains in tree order, the hold margin and the hold buffers by load (runs 14 to 16).
 - ``mutants.rst``: mutation survivors and the tests that answered them.

@@ -133,9 +133,10 @@ otherwise. Release 1.0.1's are in section Release 1.1 and in `runs/release.rst`.
 | Hand-off views | each passes its own check | HANDOFF PASS: inputs, netlist, LEF, Liberty at SS, TT and FF (-6.0 to +7.1 ps of sign-off's port slacks, tolerance 10 ps); each check fails on its spoiled copy | `make handoff` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS in `func`, `shift` and `capture`, and the release bars pass | sign-off, `--release` |
 
-The exit criteria of the release: sign-off passes on the block; the accumulate loop meets setup at SS with
-OCV and no timing exception (+148.0 ps); the SLVT share is at most 25% (6.3%); the sustained workload
-shows two machines per lane in each step of at most 900 cycles (888). All four are met by runs 13, 14 and 16.
+The release has four exit criteria. Sign-off passes on the block. The accumulate loop meets setup at SS
+with OCV and no timing exception. The SLVT share is at most 25% of the cells. The sustained workload shows
+two machines per lane in each step of at most 900 cycles. Run 16, the layout of release 1.1, meets all four
+with SIGNOFF PASS, +148.4 ps on the accumulate loop, an SLVT share of 6.8% and 888 cycles a step.
 
 The block is flat, so there is no hierarchy to time across and no partition of its own to sign off.
 
