@@ -11,6 +11,10 @@ Findings S1 to S6 came up after the plan was fixed. S1 changes the machine step,
 flow, S3 and S4 the interface specification and S5 the register port, so they are listed here with the
 same columns.
 
+Findings T1 to T11 come from a reading of the STATUS.SATURATED and CONFIG.REVISION change against the
+register port (read mux, write decode, both resets, the crossing of the held bundle), made before its RTL
+was written. The specification text and the plan were changed as the fix column says.
+
 Bench runs are named by their plusarg (``+test=...``) and run under the testbench ``tb/vbr_engine_tb.sv``.
 
 .. list-table::
@@ -206,3 +210,87 @@ Bench runs are named by their plusarg (``+test=...``) and run under the testbenc
      - sign-off setup and hold in ``shift`` and ``capture`` at SS, TT and FF (run 14: shift hold +5.3 ps
        at FF, at ``scan_en`` into a clock gate's SE pin); ``make check-modes``, whose failing case is
        release 1.0's shift SDC (``tests/cases/stage_shift_gated``, 4,534 unconstrained endpoints)
+   * - T1
+     - low
+     - The register map's Access cell ``ro, w1c`` overran its column, so the table no longer built, and the
+       access codes were not defined.
+     - STATUS is ``rw1c`` in a wider column, and the codes ro, rw and rw1c are defined under the table.
+     - the interface specification parses with docutils at warning level
+   * - T2
+     - medium
+     - "A set in the same core cycle as a clear wins" left open which cycle counts: the write-back's, or the
+       cycle in which the flag is set one edge later. The two readings put the boundary one cycle apart.
+     - The rule is given by the write-back edge n and the clear's decode edge d: a clear removes write-backs
+       up to d - 1 and keeps those from d on. A saturation between the host's read and its clear is cleared
+       with it, as for any one-bit flag.
+     - ``+test=edges`` (one STATUS access timed to a chosen core cycle: reads find the first cycle that sees
+       the set, and a clear decoded in that cycle leaves the flag at 1; the cover count
+       ``saturated_set_and_clear`` must be non-zero)
+   * - T3
+     - medium
+     - The plan's clear term had the name of the register port's existing ``clear`` (either reset). Taken by
+       mistake, the configuration reset would clear the flag.
+     - The term is ``saturated_clear``, a decoded STATUS write with bit 2 at 1 and the configuration reset
+       low, as the CTRL write is guarded.
+     - ``+test=edges`` (the flag kept through a configuration reset, and a STATUS clear whose decode meets
+       that reset leaves the flag at 1)
+   * - T4
+     - medium
+     - A STATUS clear held across a configuration reset can take effect before the reset and again after it,
+       since the engine keeps running, and a saturation in between is lost. The table of requests that meet
+       claimed that every repeated access gives the same result.
+     - The interface specification lists the case, excludes the clear from that claim, and tells the host
+       to read STATUS before clearing again after a configuration reset.
+     - none in the bench, which holds no request across a configuration reset with the engine saturating;
+       the case is left to the host's protocol as written
+   * - T5
+     - medium
+     - The flag lags a write-back by one edge, and the schedule allowed a last term late enough that STEPS
+       could count a step before its saturation was in the flag.
+     - No last term issues after row S - 6, so the flag is set by the edge that counts the step. The
+       interface specification gives the host a guarantee in terms of STEPS.
+     - ``model/check_schedule.py`` (rule on the last term, seen to fail on a table with a last term in row
+       143 of 148); every bench run compares each STATUS read's flag with the model at its STEPS value
+   * - T6
+     - medium
+     - The reference model had no flag, and "the flag at the end of each step" was not defined. The bench
+       wrote all ones to STATUS as a read-only check, which now clears the flag.
+     - The model gives the flag after every step (``status.hex`` of each case), from the rounded value of
+       every write-back since the last clear or core reset. The bench checks STATUS in full, CONFIG's
+       revision, and the flag against the model.
+     - every bench run (``status.hex`` of each case)
+   * - T7
+     - low
+     - The specification said that every stage of a lane shares one clock gate. The new register must be on
+       the free clock, since on the gated clock it would hold 1 and set the flag again after every clear.
+     - Lane pipeline describes the register on the free clock and why.
+     - ``+test=edges`` (after a clear, a prologue that clamps sums but saturates no write-back leaves the
+       flag at 0); sign-off timing of the paths from the gated write-back stage into it
+   * - T8
+     - low
+     - The lane registers have no reset, so the flag is 0 after a core reset only because the reset lasts
+       more than one cycle; the text did not say so.
+     - Resets in the interface specification states it, and that the flag is undefined after scan shift
+       until a core reset.
+     - ``+test=edges`` (the flag reads 0 after the core reset at the start and after a core reset with the
+       flag at 1)
+   * - T9
+     - medium
+     - The plan had not been checked against the spare cells: whether ``overflow`` and the STATUS and CONFIG
+       decodes survive as nets, how far the lanes are from the register port, and that the floorplan check,
+       the scan flush and the figures would fail on used spares.
+     - The nets were found in release 1.1's netlist (``scripts/match_nets``), the change list uses 11 of
+       the 84 clusters with repeaters on the two long wires, and the floorplan check, the scan flush and
+       the figures know the used spares from the change list.
+     - sign-off equivalence and RTL checks on the changed netlist, timing, structure, frozen; ``make
+       check-floorplan-change``, ``make scan-flush`` and ``make figures``, each with a failing case
+   * - T10
+     - low
+     - The latency bullet named core edges that the host cannot see and left out a clear in between.
+     - The bullet adds the clear, and the step guarantee of T5 gives the host's view.
+     - as T2 and T5
+   * - T11
+     - low
+     - REVISION was described by a release number that the documents did not define.
+     - REVISION is 1 from the revision that added STATUS.SATURATED.
+     - every bench run (CONFIG read back as ``0x0100_9463``)

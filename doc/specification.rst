@@ -1055,7 +1055,9 @@ Run                                   Checks
 ``+test=latency``                     voltage beats offered only to an idle engine, latency
 ``+test=edges``                       order-dependent saturation, tiny and zero pivots, angle wrap,
                                       saturation segment clamp and negative fluxes, a lane 1 product
-                                      on a rounding tie, stored speed saturated at both limits
+                                      on a rounding tie, stored speed saturated at both limits;
+                                      STATUS.SATURATED through writes, a clear, both resets and a clear
+                                      decoded in the cycle of a set
 ``+test=midrun``                      memory writes while running, landing in every phase of a slot
 ``+test=restart``                     stop within a step, RUNNING polled, new parameters for several
                                       machines including machine 0, restart; RUN cleared and set
@@ -1076,6 +1078,18 @@ first cycle after the reset. After a core reset they reload the case and compare
 A third of the resets fall between the two halves of a memory write, and half of the core resets come
 with a beat held on every stream (a machine partly taken, input valids held against full buffers).
 
+Every STATUS read is held to the model's STATUS.SATURATED: a read that returns STEPS = k must show the flag
+of step k, or of step k + 1 if that step has begun. The edges run also tests the flag with the engine
+stopped: writes that must not clear it, a clear, and a configuration reset swept in single core cycles
+across a STATUS clear, where a STAGING write at the same offsets shows the cycle in which the core decodes
+with the reset asserted. It then runs the case again with some slots alone after a clear, each of which the
+generator checks against the model: the prologue (sums clamped at 2^47, no saturated write-back), every slot
+of the last machine (at least one) and the slots whose speed sits at a limit (that write-back alone). In the
+last of these one STATUS access is launched at a chosen core cycle after the voltage beat, which the bench
+gets by holding one ``cfg_clk`` edge back. Reads find the first cycle that sees the set, and a clear
+launched one cycle earlier is decoded in the cycle of the set, which must win. The run prints how often
+that happened (``COVER saturated_set_and_clear``) and fails if it never did.
+
 All twelve runs pass on the RTL. Each run fails on a flipped bit in an expected file or a short drive file,
 and the reset runs fail on copies of the RTL without the ready gating (R7) or without the cross-domain
 handshake clear (R6).
@@ -1083,9 +1097,10 @@ handshake clear (R6).
 Test cases
 ----------
 
-Each case is a folder ``tests/cases/NAME/`` of hex files with no comments, written by ``model/gen_cases.py``
-and read by the testbench with ``$readmemh``. The cases are for three lanes (M = 6), which is the
-generator's default, and ``--lanes 4`` writes them for eight machines.
+Each case is a folder ``tests/cases/NAME/`` of hex files, written by ``model/gen_cases.py`` and read by the
+testbench with ``$readmemh``. Only ``status.hex`` has a comment, a first line that names its generator. The
+cases are for three lanes (M = 6), which is the generator's default, and ``--lanes 4`` writes them for eight
+machines.
 
 ===========  =======  ===========================================================================
 Case         Steps    Contents
@@ -1123,6 +1138,8 @@ File              Contents
 ``net.hex``       expected network beats, three lines of 24 hex digits per machine per step
 ``shaft.hex``     expected shaft beat, one line of 24 hex digits per machine per step
 ``state.hex``     the state memory after the last step, one 64-bit word per line in 16 hex digits
+``status.hex``    STATUS.SATURATED at the end of each step, before and after a restart, one digit per line,
+                  counted from the core reset; the prologue belongs to the step that follows it
 ================  =============================================================================================
 
 Other checks

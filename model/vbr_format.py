@@ -71,12 +71,22 @@ def accumulate(preload, terms):
     return acc
 
 
-def write_back(acc):
-    """Round half to even to 27 fraction bits and saturate; returns (result, remainder)."""
+def round_even(acc):
+    """Accumulator rounded half to even to 27 fraction bits, before the 32-bit saturation."""
     result = acc >> 13
     dropped = acc & 0x1FFF
     if dropped > 0x1000 or (dropped == 0x1000 and result & 1):
         result += 1
+    return result
+
+
+def write_back_saturates(acc):
+    return not WORD_MIN <= round_even(acc) <= WORD_MAX
+
+
+def write_back(acc):
+    """Round half to even to 27 fraction bits and saturate; returns (result, remainder)."""
+    result = round_even(acc)
     if result > WORD_MAX:
         return WORD_MAX, 0
     if result < WORD_MIN:

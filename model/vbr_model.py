@@ -3,12 +3,14 @@
 import math
 
 import oplist
-from vbr_format import (CONSTANTS, ONE_RAW, accumulate, write_back, seed, angle_lookup,
+from vbr_format import (CONSTANTS, ONE_RAW, accumulate, write_back, write_back_saturates, seed, angle_lookup,
                         saturation_lookup, to_signed32, real)
 
 MEMORY_BASE = {"SATD": 0x1000, "SATQ": 0x1200, "SINA": 0x1400, "SINB": 0x1600, "PARAM": 0x1800, "STATE": 0x1900}
 MEMORY_WORDS = {"SATD": 256, "SATQ": 256, "SINA": 256, "SINB": 256, "PARAM": 128, "STATE": 128}
+STATUS_ADDRESS = 0x0001
 STAGING_ADDRESS = 0x0003
+STATUS_SATURATED = 1 << 2
 
 
 def split64(word):
@@ -23,12 +25,16 @@ class FixedArithmetic:
     """Lane and unit arithmetic exactly as the hardware does it."""
 
     exact = True
+    saturations = 0
 
     def constant(self, name):
         return to_signed32(CONSTANTS[name])
 
     def accumulate(self, preload, terms):
-        return write_back(accumulate(preload, terms))
+        acc = accumulate(preload, terms)
+        if write_back_saturates(acc):
+            self.saturations += 1
+        return write_back(acc)
 
     def angle(self, x, memories):
         return angle_lookup(x, memories["SINA"], memories["SINB"])
@@ -58,6 +64,7 @@ class DoubleArithmetic:
     """
 
     exact = False
+    saturations = 0
 
     def constant(self, name):
         return real(to_signed32(CONSTANTS[name]))
@@ -158,10 +165,14 @@ class Engine:
         self.staging = None
         self.carried = None
         self.steps = 0
+        self.saturated = False
 
     # register port
     def reg_write(self, address, data):
         data &= 0xFFFF_FFFF
+        if address == STATUS_ADDRESS and data & STATUS_SATURATED:
+            self.saturated = False
+            return
         if address == STAGING_ADDRESS:
             self.staging = data
             return
@@ -181,10 +192,11 @@ class Engine:
                     self.staging = data
                 return
 
-    # resets: memories and STAGING are kept by both
+    # resets: both keep the memories and STAGING, and the configuration reset keeps STATUS too
     def core_reset(self):
         self.carried = None
         self.steps = 0
+        self.saturated = False
 
     def cfg_reset(self):
         pass
@@ -193,9 +205,17 @@ class Engine:
     def prologue(self):
         self.carried = self._refactor(0)
 
+    # A saturating write-back sets the sticky flag
+    def _chain(self, ops, machine, values):
+        count = self.arith.saturations
+        pushes = run_chain(ops, self.arith, self.memories, machine, values)
+        if self.arith.saturations != count:
+            self.saturated = True
+        return pushes
+
     def _refactor(self, machine):
         values = {}
-        run_chain(oplist.REFACTOR, self.arith, self.memories, machine, values)
+        self._chain(oplist.REFACTOR, machine, values)
         return {name: values[source] for name, source in oplist.carried_sources().items()}
 
     def slot(self, machine, drive):
@@ -204,7 +224,7 @@ class Engine:
                   "VC": self.arith.word(drive[2]), "TLOAD": self.arith.word(drive[3])}
         for name, value in self.carried.items():
             values["carry." + name] = value
-        pushes = run_chain(oplist.ELECTRICAL, self.arith, self.memories, machine, values)
+        pushes = self._chain(oplist.ELECTRICAL, machine, values)
         self.carried = self._refactor((machine + 1) % self.machines)
         self.last_values = values
         return pushes

@@ -13,12 +13,12 @@ logic.
 The change that took the reset out of STAGING also moved the control draw. The STAGING write condition in
 ``vbr_reg_port.sv`` is no longer drawn, and ``vbr_angle_unit.sv`` line 60 is drawn in its place.
 
-===============  ===================  =========================  =========================
-Draw             Eleven runs          Twelve runs                Twelve runs, now
-===============  ===================  =========================  =========================
-all modules      26 of 30             29 of 30 (+1 equivalent)   30 of 30 (+1 equivalent)
-control logic    17 of 20             18 of 20                   17 of 20
-===============  ===================  =========================  =========================
+===============  ===================  =========================  =========================  =========================
+Draw             Eleven runs          Twelve runs                Twelve runs, now           Release 1.2
+===============  ===================  =========================  =========================  =========================
+all modules      26 of 30             29 of 30 (+1 equivalent)   30 of 30 (+1 equivalent)   30 of 30 (+1 equivalent)
+control logic    17 of 20             18 of 20                   17 of 20                   17 of 20
+===============  ===================  =========================  =========================  =========================
 
 Lane 1 compressor bit
 ---------------------
@@ -78,5 +78,24 @@ can catch them.
   in the prologue that begins every start. ``model/check_schedule.py`` checks this rule by filling every
   word that does not carry over with random data at each slot start, and every word before the prologue.
 
+Saturation flag
+---------------
+
+Release 1.2 adds STATUS.SATURATED. The default draw takes nothing from its lines, and its figures and
+survivors are those above. Of three other draws (``--seed 1`` to ``3``, each within the bars), one takes
+the core reset term of the flag (``vbr_reg_port.sv`` line 180, inverted), which the edges run catches.
+
+Single-bit changes of the new lines were also tried on copies of the RTL: each lane's saturated write-back
+stuck at 0, ``writeback_due`` or ``overflow`` stuck at 1 in every lane, the flag without its reset or without
+holding its value, a clear that wins over a set, a clear without its write, decode or configuration-reset
+term, and CONFIG.REVISION at 0. The benches catch eleven of the twelve. The clear that wins is caught only
+by the clear decoded in the cycle of a set, the clear without its configuration-reset term only by that
+reset swept across a clear, and lane 2 stuck at 0 only by the last machine's slot run alone.
+
+Lane 1 stuck at 0 survives. In the edges case lane 1 saturates only in the slots of machines 0 and 1, at
+rows 79 and 104, and lanes 0 and 2 saturate in the same slots at rows 58 and 103. A clear after row 58 and
+a read before row 103 would show it, but the bench sees a set only as its effect at the port and cannot
+tell which lane made it. A case whose only saturated write-back of a slot is in lane 1 would catch it.
+
 Figures from ``signoff run signoff/vbr_engine.toml --only mutants -j 4`` with signoff 1.6d and the default
-draw.
+draw; the other draws ran with ``-j 3``.
