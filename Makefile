@@ -28,7 +28,7 @@ early: $(FLOW_STAMPS)/place.done
 ci: bench mutants coverage place check-floorplan check-modes early
 
 # Hold buffers of a database and their loads by class; HOLD_DB selects the database
-HOLD_DB ?= $(ECO_RESULTS)/6_final.odb
+HOLD_DB ?= $(METAL_RESULTS)/6_final.odb
 .PHONY: hold-buffers
 hold-buffers:
 	VBR_HOLD_DB=$(HOLD_DB) openroad -no_init -no_splash -exit -threads 1 $(FLOW_SCRIPTS)/report_hold_buffers.tcl
@@ -36,7 +36,7 @@ hold-buffers:
 # Wall time of each flow stage
 .PHONY: stage-times
 stage-times:
-	scripts/stage_times $(FLOW_LOGS) $(ECO_LOGS)
+	scripts/stage_times $(FLOW_LOGS) $(ECO_LOGS) $(METAL_LOGS)
 
 # Four-state RTL simulation: no control output unknown after reset
 .PHONY: four-state
@@ -45,11 +45,15 @@ four-state:
 
 # Scan shift flush of the final netlist, and the flush's own failing cases
 FLUSH_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+FLUSH_CHANGE  ?=
 FLUSH_LOGS     = build/flush
 .PHONY: scan-flush
 scan-flush:
 	mkdir -p $(FLUSH_LOGS)
-	scripts/scan_flush $(FLUSH_NETLIST)
+	scripts/scan_flush $(FLUSH_NETLIST) $(if $(FLUSH_CHANGE),--change $(FLUSH_CHANGE))
+	! scripts/scan_flush $(FLUSH_NETLIST) --change $(CHANGE_LIST) --case tests/cases/scan_flush_spare \
+		> $(FLUSH_LOGS)/case_spare.log 2>&1
+	grep -qF -f tests/cases/scan_flush_spare/expected.txt $(FLUSH_LOGS)/case_spare.log
 	! scripts/scan_flush $(FLUSH_NETLIST) --case tests/cases/scan_flush_cut > $(FLUSH_LOGS)/case_cut.log 2>&1
 	grep -qF -f tests/cases/scan_flush_cut/expected.txt $(FLUSH_LOGS)/case_cut.log
 	! scripts/scan_flush $(FLUSH_NETLIST) --case tests/cases/scan_flush_enable > $(FLUSH_LOGS)/case_enable.log 2>&1
@@ -59,17 +63,20 @@ scan-flush:
 # The typical corner is read beside the flow's two, for the clock-pin slew limit at TT.
 FIGURES_DB   ?= $(FLOW_RESULTS)/6_final.odb
 FIGURES_SPEF ?= $(FLOW_RESULTS)/6_final.spef
+FIGURES_CHANGE ?=
 FIGURES_CASE  = $(VBR_ROOT)/tests/cases/figures_slvt_share
 FIGURES_PARASITICS_CASE = $(VBR_ROOT)/tests/cases/figures_unannotated
 FIGURES_SLEW_CASE       = $(VBR_ROOT)/tests/cases/figures_clock_slew
 FIGURES_SPARE_CASE      = $(VBR_ROOT)/tests/cases/figures_spare_cells
+FIGURES_UNREADABLE_CASE = $(VBR_ROOT)/tests/cases/figures_unreadable
 .PHONY: figures
 figures:
-	rm -f $(FLOW_LOGS)/figures.log
+	rm -f $(FLOW_LOGS)/figures.log $(FLOW_LOGS)/figures.txt
 	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_figures.tcl RUN_LOG_NAME_STEM=figures \
 		CORNERS='slow typical fast' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-		VBR_FIGURES_DB=$(FIGURES_DB) VBR_FIGURES_SPEF='$(FIGURES_SPEF)' > /dev/null
-	$(VBR_ROOT)/scripts/check_figures $(FLOW_LOGS)/figures.log --database $(FIGURES_DB)
+		VBR_FIGURES_DB=$(FIGURES_DB) VBR_FIGURES_SPEF='$(FIGURES_SPEF)' VBR_FIGURES_CHANGE=$(FIGURES_CHANGE) \
+		VBR_FIGURES_REPORT=$(FLOW_LOGS)/figures.txt > /dev/null
+	$(VBR_ROOT)/scripts/check_figures $(FLOW_LOGS)/figures.txt --database $(FIGURES_DB)
 	! $(VBR_ROOT)/scripts/check_figures $(FIGURES_CASE)/report.txt > $(FLOW_LOGS)/check_figures_case.log
 	grep -q "$$(cat $(FIGURES_CASE)/expected.txt)" $(FLOW_LOGS)/check_figures_case.log
 	! $(VBR_ROOT)/scripts/check_figures $(FIGURES_PARASITICS_CASE)/report.txt > $(FLOW_LOGS)/check_figures_unannotated.log
@@ -78,6 +85,8 @@ figures:
 	grep -qF -f $(FIGURES_SLEW_CASE)/expected.txt $(FLOW_LOGS)/check_figures_clock_slew.log
 	! $(VBR_ROOT)/scripts/check_figures $(FIGURES_SPARE_CASE)/report.txt > $(FLOW_LOGS)/check_figures_spare_cells.log
 	grep -qF -f $(FIGURES_SPARE_CASE)/expected.txt $(FLOW_LOGS)/check_figures_spare_cells.log
+	! $(VBR_ROOT)/scripts/check_figures $(FIGURES_UNREADABLE_CASE)/report.txt > $(FLOW_LOGS)/check_figures_unreadable.log
+	grep -qF -f $(FIGURES_UNREADABLE_CASE)/expected.txt $(FLOW_LOGS)/check_figures_unreadable.log
 
 # Timing ECO on the routed database, as the flow variant eco: Vt swaps with extracted parasitics,
 # which move no wire, then the final report and GDS again
@@ -95,17 +104,59 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sum
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
+# Release 1.2 as a metal-only change of release 1.1's routed database (the ECO variant's), as the flow
+# variant metal: spare cells connected as flow/spare_change.list gives, the touched nets routed again, then
+# the final report and GDS. Release 1.2's RTL is synthesized alone for sign-off's equivalence.
+CHANGE_LIST   = $(VBR_ROOT)/flow/spare_change.list
+CHANGE_REROUTE = $(VBR_ROOT)/flow/spare_change.reroute
+METAL_THREADS = 4
+METAL_RESULTS = $(FLOW_BUILD)/results/asap7/vbr_engine/metal
+METAL_LOGS    = $(FLOW_BUILD)/logs/asap7/vbr_engine/metal
+.PHONY: metal metal-synth
+metal: $(FLOW_STAMPS)/metal.done
+metal-synth: $(FLOW_STAMPS)/metal_synth.done
+FLOW_METAL_INPUTS = $(FLOW_SCRIPTS)/spare_change.tcl $(FLOW_SCRIPTS)/held_shapes.py $(CHANGE_LIST) \
+                    $(CHANGE_REROUTE)
+$(FLOW_STAMPS)/metal.done: $(FLOW_STAMPS)/eco.done $(FLOW_STAMPS)/metal.sum
+	rm -f $@
+	mkdir -p $(METAL_RESULTS) $(METAL_LOGS)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/spare_change.tcl RUN_LOG_NAME_STEM=8_change FLOW_VARIANT=metal \
+		VBR_CHANGE_DB=$(ECO_RESULTS)/6_final.odb VBR_CHANGE_DEF=$(ECO_RESULTS)/6_final.def \
+		VBR_CHANGE_LIST=$(CHANGE_LIST) VBR_CHANGE_REROUTE=$(CHANGE_REROUTE) VBR_CHANGE_ROUTE_ITER=10 \
+		VBR_CHANGE_OUT=$(METAL_RESULTS)/6_1_fill NUM_CORES=$(METAL_THREADS)
+	$(ORFS) FLOW_VARIANT=metal do-6_report do-gds
+	touch $@
+
+FLOW_METAL_SYNTH_INPUTS = $(CURRENT_RTL) $(VBR_ROOT)/flow/config.mk $(VBR_ROOT)/flow/settings/synthesis.mk
+$(FLOW_STAMPS)/metal_synth.done: $(FLOW_STAMPS)/metal_synth.sum
+	rm -f $@
+	mkdir -p $(METAL_RESULTS) $(METAL_LOGS)
+	$(ORFS) FLOW_VARIANT=metal VBR_RTL='$(CURRENT_RTL)' do-yosys-canonicalize do-yosys
+	touch $@
+
+# Scan targets on the changed database: the used spares are the flops that the change list names, and
+# the check's failing case leaves one of them out of the list
+FLOOR_CHANGE_CASE = $(VBR_ROOT)/tests/cases/floorplan_spare_unlisted
+.PHONY: check-floorplan-change
+check-floorplan-change: $(FLOW_STAMPS)/metal.done
+	$(FLOOR_CHECK) $(METAL_RESULTS)/6_final.odb --change $(CHANGE_LIST)
+	! $(FLOOR_CHECK) $(METAL_RESULTS)/6_final.odb --change $(FLOOR_CHANGE_CASE)/change.list \
+		> $(METAL_LOGS)/check_floorplan_case.log 2>&1
+	grep -qF -f $(FLOOR_CHANGE_CASE)/expected.txt $(METAL_LOGS)/check_floorplan_case.log
+
 # Whole sign-off from a clean checkout, outside CI: the flow to GDS, the command in every group and
 # mode, and the project's own scripts on the final netlist. Use make -k to see every miss.
 .PHONY: signoff signoff-run signoff-own
 signoff: signoff-run signoff-own
 
-signoff-run: $(FLOW_STAMPS)/eco.done
+signoff-run: $(FLOW_STAMPS)/metal.done $(FLOW_STAMPS)/metal_synth.done
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
 
-signoff-own: $(FLOW_STAMPS)/eco.done
+signoff-own: $(FLOW_STAMPS)/metal.done
 	$(MAKE) stage-times
 	$(MAKE) four-state
-	$(MAKE) check-modes MODES_CHECK_DB=$(ECO_RESULTS)/6_final.odb
-	$(MAKE) scan-flush FLUSH_NETLIST=$(ECO_RESULTS)/6_final.v
-	$(MAKE) figures FIGURES_DB=$(ECO_RESULTS)/6_final.odb FIGURES_SPEF=$(ECO_RESULTS)/6_final.spef
+	$(MAKE) check-modes MODES_CHECK_DB=$(METAL_RESULTS)/6_final.odb
+	$(MAKE) check-floorplan-change
+	$(MAKE) scan-flush FLUSH_NETLIST=$(METAL_RESULTS)/6_final.v FLUSH_CHANGE=$(CHANGE_LIST)
+	$(MAKE) figures FIGURES_DB=$(METAL_RESULTS)/6_final.odb FIGURES_SPEF=$(METAL_RESULTS)/6_final.spef \
+		FIGURES_CHANGE=$(CHANGE_LIST)

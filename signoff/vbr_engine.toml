@@ -3,10 +3,19 @@ include = "signoff/vbr_engine.limits.toml"
 design = "design.json"
 patience = 4
 
+# Release 1.2: release 1.1's routed database with STATUS.SATURATED and CONFIG.REVISION made from spare
+# cells and new wires (the flow variant metal). Equivalence compares it with release 1.2's RTL synthesized
+# alone.
 [files]
-synth = "build/flow/results/asap7/vbr_engine/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/vbr_engine/eco/6_final.odb"
-gds = "build/flow/results/asap7/vbr_engine/eco/6_final.gds"
+synth = "build/flow/results/asap7/vbr_engine/metal/1_2_yosys.v"
+odb = "build/flow/results/asap7/vbr_engine/metal/6_final.odb"
+gds = "build/flow/results/asap7/vbr_engine/metal/6_final.gds"
+
+[frozen]
+start = "build/flow/results/asap7/vbr_engine/eco/6_final.odb"
+keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "release 1.2 changes release 1.1's layout in metal only: spare cells are connected, and only the nets whose pins changed are routed again"
 
 [[mode]]
 name = "func"

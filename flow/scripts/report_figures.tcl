@@ -179,14 +179,46 @@ detail "[format %+.1f [expr {100.0 * ($cells - 50000) / 50000}]]% against the pl
 # Spare cells (spare_cells.tcl): clusters of an inverter, buffer, NAND2, NOR2, AOI22 and flop with a
 # tie-low cell. Each must be whole and placed, every input on the cluster's tie net, every output open,
 # and every gate and tie cell dont_touch; the flops are clocked by core_clk's tree.
+# After a metal-only change, the cells that its change list names are in use: each of their inputs is
+# off the tie net and each output drives a net.
 set spare_kinds {inv buf nand2 nor2 aoi22 dff tie}
 set spare_clusters [dict create]
 set spare_faults {}
+set spare_used [dict create]
+if {[info exists ::env(VBR_FIGURES_CHANGE)] && $::env(VBR_FIGURES_CHANGE) ne ""} {
+  set change [open $::env(VBR_FIGURES_CHANGE)]
+  while {[gets $change line] >= 0} {
+    set words [regexp -all -inline {\S+} [lindex [split $line #] 0]]
+    if {[llength $words] == 0} {
+      continue
+    }
+    if {[llength $words] != 3} {
+      utl::error FLW 1020 "Change list: cannot read '$line'"
+    }
+    if {[string match spare_* [lindex $words 0]]} {
+      dict set spare_used [lindex $words 0] 0
+    }
+  }
+  close $change
+}
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_([a-z_]+?)_([0-9]+))_([a-z0-9]+)$} [$inst getName] -> cluster where number kind]} {
     continue
   }
   dict lappend spare_clusters $cluster $kind
+  if {[dict exists $spare_used [$inst getName]]} {
+    dict set spare_used [$inst getName] 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {$net eq "NULL" || [$net getName] eq "${cluster}_low"} {
+        lappend spare_faults "used [$inst getName]/[[$iterm getMTerm] getName] is open or tied"
+      }
+    }
+    continue
+  }
   if {![$inst isPlaced]} {
     lappend spare_faults "[$inst getName] unplaced"
   }
@@ -230,6 +262,13 @@ figure spare_cells [expr {$spare_count > 0 && ![llength $spare_faults] ? [format
 detail "$spare_count spare cells in [dict size $spare_clusters] clusters ([join [lmap {where n} $spare_where {list $where $n}] {, }]),\
  [expr {$spare_count - [dict size $spare_clusters]}] gates and flops and [dict size $spare_clusters] tie cells;\
  [expr {$cells - $spare_count}] cells without them"
+dict for {name found} $spare_used {
+  if {!$found} {
+    lappend spare_faults "the change list names $name, which the database does not hold"
+  }
+}
+set spare_used_count [dict size $spare_used]
+detail "spare gates and flops: $spare_used_count used, [expr {$spare_count - [dict size $spare_clusters] - $spare_used_count}] free"
 foreach fault [lrange $spare_faults 0 9] {
   detail "spare fault: $fault"
 }
@@ -485,4 +524,11 @@ foreach row $loop_rows {
 }
 
 lappend lines "end of figures"
-puts [join $lines "\n"]
+
+# Report file
+# OpenROAD's stdout repeats about a dozen bytes at every 4 KB of one write, and two lines of run 16's
+# figures came out garbled so. The section goes to a file of its own, and the log only names it.
+set report [open $::env(VBR_FIGURES_REPORT) w]
+puts $report [join $lines "\n"]
+close $report
+puts "figures of $database written to $::env(VBR_FIGURES_REPORT)"

@@ -204,8 +204,15 @@ It runs the testbench, coverage, the mutation check and the flow through placeme
 check (and its failing case), the tester modes' stage check (`make check-modes`, and its failing case)
 and `signoff run --early` on the placed database.
 
-`make signoff` runs outside CI (4 h 15 min in run 13 at 8 threads; run 16's flow took 2 h 33 min at 8). It builds everything from a clean checkout to the ECO's GDS (`make synth`,
-`floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, each saving its database under `build/flow`),
+`make signoff` runs outside CI (4 h 15 min in run 13 at 8 threads; run 16's flow took 2 h 33 min at 8). It builds everything from a clean checkout to release 1.2's GDS. The base flow (`make synth`,
+`floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, each saving its database under `build/flow`)
+builds release 1.1's layout, so it synthesizes release 1.1's RTL: `flow/flow.mk` copies `rtl/` to
+`build/flow/release_1_1/rtl`, applies `flow/release_1_1.patch` and checks the copy against release 1.1's file
+sums (`flow/release_1_1.sha1`), and the build stops if either fails. Both files are generated from release
+1.1's commit by `make release-patch`, which needs the repository's history; run it again whenever `rtl/`
+changes. `make metal` then makes release 1.2's metal-only change on the ECO's database (the flow variant
+`metal`: `flow/scripts/spare_change.tcl` with `flow/spare_change.list` and `flow/spare_change.reroute`, at
+4 threads), and `make metal-synth` synthesizes release 1.2's RTL alone for sign-off's equivalence. Then it
 runs `signoff run` over every group and the three modes, and runs the project's own scripts on the final
 netlist: `make scan-flush` (scan shift flush of every chain), `make figures` (SLVT share, cell count,
 utilization in the L, clock skew and insertion, the accumulate loop without exceptions, and from run 15 on
