@@ -347,8 +347,8 @@ Scan
 ====
 
 Every flop is a scan flop, on eight chains stitched in clock-tree order after the tree (by clock gate, leaf
-buffer and place; release 1.1). The spare flops are not scan flops and lie outside the chains (section
-Spare cells). Chains 0 to 6 hold the ``core_clk``
+buffer and place; release 1.1), except the spare flops. These are not scan flops and lie outside the chains,
+free or, from release 1.2, used by STATUS.SATURATED (section Spare cells). Chains 0 to 6 hold the ``core_clk``
 flops and chain 7 the ``cfg_clk`` flops, so no chain changes clock. Chain k runs from ``scan_in[k]`` to
 ``scan_out[k]``, and both ends of every chain lie near the south edge. The lengths are from the scan flush
 of the final netlist of run 16, release 1.1 (``make scan-flush``), which shifts a stream through every chain.
@@ -415,6 +415,32 @@ bridge
 sequencer           75 (63.2, 33.8), 76 (59.9, 41.3), 77 (52.4, 43.7), 78 (46.1, 40.8), 79 (42.4, 34.0)
 saturation unit     80 (93.4, 48.9), 81 (85.6, 45.6), 82 (83.7, 38.9), 83 (85.6, 31.9)
 ==================  ==========================================================================
+
+Release 1.2 uses 27 of the 504 spare gates and flops for STATUS.SATURATED and CONFIG.REVISION, in eleven
+clusters, and leaves 477 free (``flow/spare_change.list`` names each pin and net; ``make figures`` counts
+both). The cells stay where they were, and only wires changed.
+
+==========================  ============================  ====================================================
+Cluster                     Cells used                    Function
+==========================  ============================  ====================================================
+grid 37, 30, 48             NAND2, INV, flop in each      saturated write-back of lanes 0, 1 and 2, registered
+grid 38                     NAND2                         lanes 0 and 2 merged
+sequencer 77, grid 19       BUF in each                   repeaters on the two long wires to the register port
+grid 5                      NAND2, NOR2, AOI22, INV       STATUS decode, CONFIG decode, read data bit 24
+configuration bridge 71     NAND2, NOR2                   STATUS write of bit 2
+register port 67            AOI22, NOR2, INV              sticky flag: kept unless cleared, lanes 0 and 2, reset
+register port 66            AOI22, NOR2                   next flag with lane 1; CONFIG read in DECODE
+register port 65            flop, NOR2, AOI22, INV        the flag, read data bit 2
+==========================  ============================  ====================================================
+
+The four used flops (``spare_grid_37_dff``, ``spare_grid_30_dff``, ``spare_grid_48_dff`` and
+``spare_reg_port_65_dff``) are functional flops without scan. They stay outside the chains, and the floorplan
+check and the scan flush know them from the change list. Scan therefore neither controls nor observes
+them: stuck-at faults on the three lane registers, on the flag, and on the gates between them and the flag
+(the lane merge, the repeaters, the hold and clear terms and the reset term) are not tested by the scan
+patterns. Faults on the STATUS decode and on the two read-data gates are observed at the scan flops
+``u_reg_port.read_data[2]`` and ``read_data[24]`` only where the flag's value reaches them, so the flag's
+functional test (write-back saturation, then a STATUS read and a clear) covers what scan leaves out.
 
 
 Estimates and open checks

@@ -208,9 +208,13 @@ foreach net [$block getNets] {
   }
 }
 
-# Their stored route guides go too, or the router reads them as nets to route
+# Their stored route guides go too, or the router reads them as nets to route, and their wires are
+# detached, or the router writes its own copy of the special shapes over them
 dict for {name entry} $held {
   set net [$block findNet $name]
+  set wire [$net getWire]
+  $wire detach
+  dict set held $name [linsert $entry end $wire]
   $net clearGuides
   $net setSpecial
 }
@@ -255,20 +259,30 @@ while {[gets $file line] >= 0} {
 }
 close $file
 if {$markers > 0} {
+  set file [open $::env(REPORTS_DIR)/change_reroute_more.txt w]
+  puts -nonewline $file [join [lsort [dict keys $named]] \n]
+  close $file
   utl::error FLW 1031 "$markers routing markers after the change ($report); held nets among them:\
  [lsort [dict keys $named]]"
 }
 
 # Held nets back to what they were, with their wires untouched
+set overwritten 0
 dict for {name entry} $held {
   set net [$block findNet $name]
   odb::dbSWire_destroy [lindex $entry 0]
   $net clearSpecial
-  set wire [$net getWire]
-  if {$wire eq "NULL" || [wire_sum $wire] ne [lindex $entry 1]} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr overwritten
+  }
+  set wire [lindex $entry 2]
+  $wire attach $net
+  if {[wire_sum $wire] ne [lindex $entry 1]} {
     utl::error FLW 1012 "Held net $name changed in routing"
   }
 }
+puts "Held nets restored: [dict size $held], of which $overwritten had a wire written by the router"
 
 # Antenna repair would add diodes, which a metal-only change cannot
 if {[check_antennas -report_file $::env(REPORTS_DIR)/change_antennas.log]} {

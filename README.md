@@ -193,6 +193,7 @@ RTL changes after the freeze at a1f98f9:
 | Commit | Change | Reason |
 |---|---|---|
 | c3b5287 | STAGING, the high half of a 64-bit register-port write, has no reset and keeps its content across both resets | review case S5 in `doc/design_review.rst`: a write held across a core reset wrote {wdata, 0} |
+| 422a532 | STATUS[2] SATURATED (sticky, write one to clear, set by a saturating write-back of any lane through a register per lane on the free clock) and CONFIG[31:24] REVISION = 1 | release 1.2: the host could not tell that a step wrote back a value that did not fit; built as a metal-only change of release 1.1 (review cases T1 to T11) |
 
 ## Building and testing
 
