@@ -14,8 +14,10 @@ gds = "build/flow/results/asap7/vbr_engine/metal/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/vbr_engine/eco/6_final.odb"
 keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "release 1.2 changes release 1.1's layout in metal only: spare cells are connected, and only the nets whose pins changed are routed again"
+# Sign-off holds the layers named here unchanged. The change itself needs M1 to M7 and V1 to V6 (13 masks):
+# new vias land on M1 pins, and the rerouted nets' old wires reached M7.
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 1.2 changes release 1.1's layout in metal only: spare cells are connected, and only the nets whose pins changed, and six in their way, are routed again"
 
 [[mode]]
 name = "func"
