@@ -107,7 +107,8 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sum
 # Release 1.2 as a metal-only change of release 1.1's routed database (the ECO variant's), as the flow
 # variant metal: spare cells connected as flow/spare_change.list gives, the touched nets routed again, then
 # the final report and GDS. A routing marker on a held net stops the stage and names the net; it is then
-# routed again too, up to three more times, and metal/reroute.txt keeps the list that routed. Release 1.2's RTL is synthesized alone for sign-off's equivalence.
+# routed again too, up to three more times, and metal/reroute.txt keeps the list that routed. Release
+# 1.2's RTL is synthesized alone for sign-off's equivalence.
 CHANGE_LIST   = $(VBR_ROOT)/flow/spare_change.list
 CHANGE_REROUTE = $(VBR_ROOT)/flow/spare_change.reroute
 METAL_THREADS = 4
@@ -141,6 +142,13 @@ $(FLOW_STAMPS)/metal_synth.done: $(FLOW_STAMPS)/metal_synth.sum
 	mkdir -p $(METAL_RESULTS) $(METAL_LOGS)
 	$(ORFS) FLOW_VARIANT=metal VBR_RTL='$(CURRENT_RTL)' do-yosys-canonicalize do-yosys
 	touch $@
+
+# Picture of release 1.2's routed design, with the used spares and the change's nets highlighted
+.PHONY: metal-image
+metal-image: $(FLOW_STAMPS)/metal.done
+	VBR_LAYOUT_IMAGE=$(FLOW_BUILD)/vbr_engine_metal.png VBR_LAYOUT_DB=$(METAL_RESULTS)/6_final.odb \
+		VBR_LAYOUT_CHANGE=$(CHANGE_LIST) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit \
+		$(FLOW_SCRIPTS)/layout_image.tcl
 
 # Scan targets on the changed database: the used spares are the flops that the change list names, and
 # the check's failing case leaves one of them out of the list
