@@ -111,7 +111,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sum
 # 1.2's RTL is synthesized alone for sign-off's equivalence.
 CHANGE_LIST   = $(VBR_ROOT)/flow/spare_change.list
 CHANGE_REROUTE = $(VBR_ROOT)/flow/spare_change.reroute
-METAL_THREADS = 4
+METAL_THREADS = 8
 METAL_RESULTS = $(FLOW_BUILD)/results/asap7/vbr_engine/metal
 METAL_LOGS    = $(FLOW_BUILD)/logs/asap7/vbr_engine/metal
 METAL_REPORTS = $(FLOW_BUILD)/reports/asap7/vbr_engine/metal
