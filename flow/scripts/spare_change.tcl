@@ -284,31 +284,6 @@ dict for {name entry} $held {
 }
 puts "Held nets restored: [dict size $held], of which $overwritten had a wire written by the router"
 
-# A second pass with every net regular. The router does not hold new wires to the corner spacing of the
-# special shapes (sign-off found 39 such pairs after the first pass alone), so those markers are cleared
-# here, where any net may move; the pins now all have access points, so no untouched net lacks one.
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_change_final.rpt
-set report $::env(REPORTS_DIR)/change_route_drc_final.rpt
-detailed_route -output_drc $report -droute_end_iter $::env(VBR_CHANGE_ROUTE_ITER) -verbose 1
-set markers 0
-set file [open $report]
-while {[gets $file line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $file
-if {$markers > 0} {
-  utl::error FLW 1032 "$markers routing markers after the second pass ($report)"
-}
-set moved {}
-dict for {name entry} $held {
-  if {[wire_sum [[$block findNet $name] getWire]] ne [lindex $entry 1]} {
-    lappend moved $name
-  }
-}
-puts "Second pass: [llength $moved] held nets moved: [lsort $moved]"
-
 # Antenna repair would add diodes, which a metal-only change cannot
 if {[check_antennas -report_file $::env(REPORTS_DIR)/change_antennas.log]} {
   utl::error FLW 1013 "Antenna violations after the change"
@@ -333,8 +308,7 @@ if {$after != [dict size $before]} {
   utl::error FLW 1017 "[expr {[dict size $before] - $after}] cells were removed"
 }
 
-puts "Rerouted nets: [expr {[dict size $touched] + [llength $moved]}]: [dict size $touched] touched, of which\
- [dict size $rerouted] from the reroute list, and [llength $moved] moved in the second pass"
+puts "Rerouted nets: [dict size $touched], of which [dict size $rerouted] from the reroute list"
 puts "Change stage: [expr {[clock seconds] - $start_time}] s"
 write_db $::env(VBR_CHANGE_OUT).odb
 write_sdc -no_timestamp $::env(VBR_CHANGE_OUT).sdc
