@@ -24,6 +24,11 @@ Run     RTL                        Stage reached            WNS (ps)  TNS    Hol
 16      three lanes, c3b5287       GDS, whole sign-off      +45.6     0      +9.5       0             0        58%   48,870, port skew 56.4 ps
 16 eco  three lanes, c3b5287       release 1.1              +46.2     0      +9.5       0             0        58%   48,870, 9 clock Vt swaps
 17 eco  three lanes, c3b5287       GDS, whole sign-off      n/a       0      -12.7      0             0        n/a   clock padding, shift hold
+18 eco  three lanes, c3b5287       release 1.1, clean       +46.2     0      +9.5       0             0        58%   48,870, byte-identical to 16
+19      three lanes, c3b5287       detailed route, stopped  n/a       n/a    n/a        0             not run  58%   clean rebuild, equal to 16
+20      STATUS.SATURATED, 422a532  metal change, sign-off   +47.0     0      +9.5       0             39       58%   48,870, reset terms inverted
+20b     STATUS.SATURATED, 422a532  metal change, sign-off   +47.0     0      +9.5       0             41       58%   48,870, corner spacing only
+20c     STATUS.SATURATED, 422a532  metal change             n/a       n/a    n/a        0             n/a      58%   held nets of the pairs rerouted
 ======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
 
 Up to run 6, WNS and hold are at placement with ideal clocks, hold the worst of SS and FF before the
@@ -54,4 +59,6 @@ Records:
 - ``spare_cells.rst``: runs 15 and 16, the spare-cell clusters.
 - ``clock_skew.rst``: runs 14 to 16, the sinks that set ``core_clk``'s skew and the steps that moved them.
 - ``scan_order.rst``: the chains in tree order, the hold margin and the hold buffers by load (runs 14 to 16).
+- ``release_1_2.rst``: runs 18 to 20c, release 1.1 rebuilt from a clean checkout and the metal-only
+  change that adds STATUS.SATURATED.
 - ``mutants.rst``: mutation survivors and the tests that answered them.

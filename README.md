@@ -12,6 +12,52 @@ The L-shaped block after routing (run 16, release 1.1): the SRAM row on the sout
 edge of the long arm, the notch for the shaft model in the north-east corner, and the M5 to M9 supply grid
 over the logic.
 
+## Release 1.2
+
+Release 1.2 adds STATUS[2] SATURATED, a sticky flag that a saturating write-back of any lane sets and a
+write of 1 clears, and CONFIG[31:24] REVISION = 1 (interface specification, sections Register map and
+Saturation flag), as a metal-only change of release 1.1's routed database: 28 spare cells of 12 clusters
+connected by new wires, every cell, place, the fill, the clock tree and the pins as they were. Its RTL is
+422a532, its flow, change list and sign-off configuration are those of the latest commit named in
+`runs/release_1_2.rst`. **Release 1.2 is not signed off**: its last sign-off run (20b) passed every check
+but `routing` and `drc`, on corner-spacing pairs between new and held wires (below), and no `make signoff`
+from an empty `build/` ran to its end within this work. Release 1.1 (commit 067a71b) stays the signed-off
+layout and stays buildable: `make eco` builds it from any later commit, since the base flow synthesizes
+release 1.1's RTL (section Building and testing).
+
+How it was built (`runs/release_1_2.rst`): run 18, `make eco` from a clean checkout at f89e9eb with an
+empty `build/`, gave databases byte-identical to run 16's (release 1.1), so release 1.1's figures below
+are the start's. The change ran on run 18's ECO database in a checkout whose `build/` held run 18's base
+stages (their sum files rewritten to that checkout's paths), as `make signoff` at each commit of the
+change (runs 20 to 20c). Run 19, a clean rebuild at a3179e3, reproduced run 16 through placement and was
+stopped in detailed routing to free the cores.
+
+| Figure (sign-off unless named) | Release 1.1 (run 16) | Release 1.2 candidate (run 20b) |
+|---|---|---|
+| Placed cells | 48,870 | 48,870 (0 added, removed, resized or moved) |
+| Spare gates and flops used, free | 0, 504 | 28, 476 |
+| Nets routed again | | 65 (57 touched by the change, 8 in its way) |
+| Wire | 471,883 um | 472,544 um (1,217 um of new routes) |
+| Layers changed | | M1 to M7 and V1 to V6 (13 masks); V7 to M9 held by `frozen` |
+| Setup, `func` SS | +46.2 ps | +47.0 ps (new paths +205.5 ps) |
+| Hold, FF, `func`/`shift`/`capture` | +9.5 ps in each | +9.5 ps in each (new paths +20.4 ps) |
+| Power on the workload at TT (estimate) | 36.11 mW | 36.11 mW |
+| Change stage, wall | | 308 s at 8 threads |
+| Build, wall | 9,182 s (flow to the ECO's GDS) | 9,664 s for release 1.1's base (run 18) plus the change |
+| Sign-off | SIGNOFF PASS | FAIL: `routing` 41 and `drc` 13 corner-spacing markers; equivalence, RTL, gate simulation, bench, `frozen`, timing, electrical, power, IR, LVS pass |
+
+Closed in this work: the specification and interface specification of the flag and the revision, with
+the review's findings T1 to T11 (`doc/design_review.rst`), the model and `status.hex` of every case, the
+testbench's checks of the flag and of CONFIG, the RTL, the change list and its stage with `[frozen]`
+passing against release 1.1's database, equivalence and the RTL check against release 1.2's RTL, the
+used spares in the floorplan check, the scan flush and the figures, and the records of release 1.1's
+clock skew (`runs/clock_skew.rst`) and the figures check.
+
+Open: the corner-spacing pairs (the router does not hold new wires to corner spacing against the held
+special shapes; run 20c routes the held nets of those pairs again, see `runs/release_1_2.rst`), a clean
+`make signoff` of release 1.2 from an empty `build/`, `make handoff` and `--release`; the hand-made
+mutant of lane 1's register stuck at 0 survives (`runs/mutants.rst`).
+
 ## Release 1.1
 
 Release 1.1 is commit 067a71b (its flow and constraints are those of 09e31a0). It is a new layout of the same
