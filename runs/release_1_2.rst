@@ -73,7 +73,11 @@ Traps met on the way, each answered in the stage:
   ``writeback_due``): six such nets, each named by a marker, are routed again
   (``flow/spare_change.reroute``).
 - The router does not hold new wires to corner spacing against the held special shapes: sign-off found 41
-  pairs (M2.S.6 and M3.S.6) in run 20b. The 40 held nets of those pairs joined the reroute list (run 20c).
+  pairs (M2.S.6 and M3.S.6) in run 20b. The 40 held nets of those pairs joined the reroute list (run 20c),
+  which then did not converge in four attempts: every attempt named one more held net in the way.
+  Holding fewer nets (only those near the change) or checking corner spacing against the held shapes in
+  the stage are the next tries. The committed reroute list is run 20b's again, so that ``make signoff``
+  ends in sign-off, and the pairs stand in ``signoff/pending``.
 
 Runs on run 18's database
 -------------------------
@@ -92,7 +96,8 @@ Run        Commit   Result
 20b        ed83168  every check passed but routing (41 corner-spacing pairs) and the DRC deck (13 in its
                     windows): equivalence, RTL, gate simulation, bench, frozen, timing, electrical, power,
                     IR, LVS
-20c        e098562  the 40 held nets of those pairs routed again (see the README)
+20c        e098562  the 40 held nets of those pairs routed again: each of four attempts left markers on
+                    one more held net (``_23150_``, ``net13569``, ``net10984``), and the stage stopped
 =========  =======  =====================================================================================
 
 Figures of run 20b (sign-off):
