@@ -74,7 +74,8 @@ Traps met on the way, each answered in the stage:
   (``flow/spare_change.reroute``).
 - The router does not hold new wires to corner spacing against the held special shapes: sign-off found 41
   pairs (M2.S.6 and M3.S.6) in run 20b. The 40 held nets of those pairs joined the reroute list (run 20c),
-  which then did not converge in four attempts: every attempt named one more held net in the way.
+  which then did not converge: each of three attempts named one more held net in the way, and the
+  fourth was stopped unfinished.
   Holding fewer nets (only those near the change) or checking corner spacing against the held shapes in
   the stage are the next tries. The committed reroute list is run 20b's again, so that ``make signoff``
   ends in sign-off, and the pairs stand in ``signoff/pending``.
@@ -96,8 +97,9 @@ Run        Commit   Result
 20b        ed83168  every check passed but routing (41 corner-spacing pairs) and the DRC deck (13 in its
                     windows): equivalence, RTL, gate simulation, bench, frozen, timing, electrical, power,
                     IR, LVS
-20c        e098562  the 40 held nets of those pairs routed again: each of four attempts left markers on
-                    one more held net (``_23150_``, ``net13569``, ``net10984``), and the stage stopped
+20c        e098562  the 40 held nets of those pairs routed again: each of the first three attempts left
+                    markers on one more held net (``_23150_``, ``net13569``, ``net10984``); the fourth was
+                    stopped unfinished
 =========  =======  =====================================================================================
 
 Figures of run 20b (sign-off):

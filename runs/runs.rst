@@ -28,7 +28,7 @@ Run     RTL                        Stage reached            WNS (ps)  TNS    Hol
 19      three lanes, c3b5287       detailed route, stopped  n/a       n/a    n/a        0             not run  58%   clean rebuild, equal to 16
 20      STATUS.SATURATED, 422a532  metal change, sign-off   +47.0     0      +9.5       0             39       58%   48,870, reset terms inverted
 20b     STATUS.SATURATED, 422a532  metal change, sign-off   +47.0     0      +9.5       0             41       58%   48,870, corner spacing only
-20c     STATUS.SATURATED, 422a532  metal change, stopped    n/a       n/a    n/a        0             n/a      58%   4 attempts, a held net in the way
+20c     STATUS.SATURATED, 422a532  metal change, stopped    n/a       n/a    n/a        0             n/a      58%   3 attempts, a held net in the way
 ======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
 
 Up to run 6, WNS and hold are at placement with ideal clocks, hold the worst of SS and FF before the

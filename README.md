@@ -54,8 +54,8 @@ used spares in the floorplan check, the scan flush and the figures, and the reco
 clock skew (`runs/clock_skew.rst`) and the figures check.
 
 Open: the corner-spacing pairs (the router does not hold new wires to corner spacing against the held
-special shapes; run 20c routed the held nets of those pairs again and stopped after four attempts, each
-with one more held net in the way, see `runs/release_1_2.rst`), a clean
+special shapes; run 20c routed the held nets of those pairs again; three attempts each met one more held net in the
+way, and the fourth was stopped, see `runs/release_1_2.rst`), a clean
 `make signoff` of release 1.2 from an empty `build/`, `make handoff` and `--release`; the hand-made
 mutant of lane 1's register stuck at 0 survives (`runs/mutants.rst`).
 
