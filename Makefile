@@ -107,10 +107,12 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sum
 # Release 1.2 as a metal-only change of release 1.1's routed database (the ECO variant's), as the flow
 # variant metal: spare cells connected as flow/spare_change.list gives, the touched nets routed again, then
 # the final report and GDS. A routing marker on a held net stops the stage and names the net; it is then
-# routed again too, up to three more times, and metal/reroute.txt keeps the list that routed. Release
-# 1.2's RTL is synthesized alone for sign-off's equivalence.
+# routed again too, up to three more times, and metal/reroute.txt keeps the list that routed. The nets
+# of flow/spare_change.obstruct are held as obstructions, so that new wires keep corner spacing to them.
+# Release 1.2's RTL is synthesized alone for sign-off's equivalence.
 CHANGE_LIST   = $(VBR_ROOT)/flow/spare_change.list
 CHANGE_REROUTE = $(VBR_ROOT)/flow/spare_change.reroute
+CHANGE_OBSTRUCT = $(VBR_ROOT)/flow/spare_change.obstruct
 METAL_THREADS = 8
 METAL_RESULTS = $(FLOW_BUILD)/results/asap7/vbr_engine/metal
 METAL_LOGS    = $(FLOW_BUILD)/logs/asap7/vbr_engine/metal
@@ -119,7 +121,7 @@ METAL_REPORTS = $(FLOW_BUILD)/reports/asap7/vbr_engine/metal
 metal: $(FLOW_STAMPS)/metal.done
 metal-synth: $(FLOW_STAMPS)/metal_synth.done
 FLOW_METAL_INPUTS = $(FLOW_SCRIPTS)/spare_change.tcl $(FLOW_SCRIPTS)/held_shapes.py $(CHANGE_LIST) \
-                    $(CHANGE_REROUTE)
+                    $(CHANGE_REROUTE) $(CHANGE_OBSTRUCT)
 $(FLOW_STAMPS)/metal.done: $(FLOW_STAMPS)/eco.done $(FLOW_STAMPS)/metal.sum
 	rm -f $@
 	mkdir -p $(METAL_RESULTS) $(METAL_LOGS)
@@ -129,6 +131,7 @@ $(FLOW_STAMPS)/metal.done: $(FLOW_STAMPS)/eco.done $(FLOW_STAMPS)/metal.sum
 		$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/spare_change.tcl RUN_LOG_NAME_STEM=8_change FLOW_VARIANT=metal \
 			VBR_CHANGE_DB=$(ECO_RESULTS)/6_final.odb VBR_CHANGE_DEF=$(ECO_RESULTS)/6_final.def \
 			VBR_CHANGE_LIST=$(CHANGE_LIST) VBR_CHANGE_REROUTE=$(METAL_RESULTS)/reroute.txt \
+			VBR_CHANGE_OBSTRUCT=$(CHANGE_OBSTRUCT) \
 			VBR_CHANGE_ROUTE_ITER=25 VBR_CHANGE_OUT=$(METAL_RESULTS)/6_1_fill NUM_CORES=$(METAL_THREADS) && break; \
 		test -s $(METAL_REPORTS)/change_reroute_more.txt && test $$attempt -lt 4 || exit 1; \
 		echo >> $(METAL_RESULTS)/reroute.txt; cat $(METAL_REPORTS)/change_reroute_more.txt >> $(METAL_RESULTS)/reroute.txt; \

@@ -128,6 +128,32 @@ if {[info exists ::env(VBR_CHANGE_REROUTE)] && $::env(VBR_CHANGE_REROUTE) ne ""}
   close $file
 }
 
+# Held nets whose shapes the router must see as obstructions (flow/spare_change.obstruct). The router
+# checks new wires against special wires for spacing but not for corner spacing, and checks them
+# against obstructions fully. Each listed net was at a corner-spacing pair with a new wire in a run of
+# the stage.
+set obstructed {}
+if {[info exists ::env(VBR_CHANGE_OBSTRUCT)] && $::env(VBR_CHANGE_OBSTRUCT) ne ""} {
+  set file [open $::env(VBR_CHANGE_OBSTRUCT)]
+  while {[gets $file line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set net [$block findNet $line]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {[ \\[ ] \\]} $line]]
+    }
+    if {[llength [split $line]] != 1 || $net eq "NULL"} {
+      utl::error FLW 1033 "Obstruction list: '$line' is no net of the database"
+    }
+    if {![dict exists $touched [$net getName]]} {
+      dict set obstructed [$net getName] 1
+    }
+  }
+  close $file
+}
+
 # Old wires of the touched nets go, so that they are routed again from their new pins
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -170,6 +196,8 @@ proc wire_sum {wire} {
 
 set tech [[ord::get_db] getTech]
 set held {}
+set obstructions {}
+set obstruction_shapes {}
 set shape_count 0
 set file [open $shapes_file]
 while {[gets $file line] >= 0} {
@@ -183,23 +211,38 @@ while {[gets $file line] >= 0} {
     dict set held $name [list [odb::dbSWire_create $net ROUTED] [wire_sum [$net getWire]]]
   }
   set swire [lindex [dict get $held $name] 0]
-  if {$kind eq "rect"} {
+  if {$kind ne "rect" && ![info exists via_object($a)]} {
+    set via [$tech findVia $a]
+    if {$via eq "NULL"} {
+      set via [$block findVia $a]
+    }
+    if {$via eq "NULL"} {
+      utl::error FLW 1009 "Held net $name: no via $a"
+    }
+    set via_object($a) $via
+  }
+  if {[dict exists $obstructed $name]} {
+    if {$kind eq "rect"} {
+      set boxes [list [list [$tech findLayer $a] $b $c $d $e]]
+    } else {
+      set boxes {}
+      foreach box [$via_object($a) getBoxes] {
+        lappend boxes [list [$box getTechLayer] [expr {$b + [$box xMin]}] [expr {$c + [$box yMin]}] \
+          [expr {$b + [$box xMax]}] [expr {$c + [$box yMax]}]]
+      }
+    }
+    foreach box $boxes {
+      lappend obstructions [odb::dbObstruction_create $block {*}$box]
+      lappend obstruction_shapes [list [[lindex $box 0] getName] {*}[lrange $box 1 4] $name]
+    }
+  } elseif {$kind eq "rect"} {
     odb::dbSBox_create $swire [$tech findLayer $a] $b $c $d $e NONE
   } else {
-    if {![info exists via_object($a)]} {
-      set via [$tech findVia $a]
-      if {$via eq "NULL"} {
-        set via [$block findVia $a]
-      }
-      if {$via eq "NULL"} {
-        utl::error FLW 1009 "Held net $name: no via $a"
-      }
-      set via_object($a) $via
-    }
     odb::dbSBox_create $swire $via_object($a) $b $c NONE
   }
 }
 close $file
+puts "Held as obstructions: [llength $obstructions] shapes of [dict size $obstructed] nets"
 foreach net [$block getNets] {
   set name [$net getName]
   if {![$net isSpecial] && ![dict exists $touched $name] && ![dict exists $held $name] &&
@@ -249,11 +292,30 @@ set file [open $report]
 while {[gets $file line] >= 0} {
   if {[string match "violation type:*" [string trim $line]]} {
     incr markers
+    set on_obstruction 0
   }
   foreach source [regexp -all -inline {net:\S+} $line] {
     set name [string range $source 4 end]
     if {[dict exists $held $name]} {
       dict set named $name 1
+    }
+  }
+  if {[string match "*obstruction:*" $line]} {
+    set on_obstruction 1
+  }
+  # A marker on an obstruction names the held nets whose shapes lie within 20 nm of it
+  if {$on_obstruction && [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+        $line - x1 y1 x2 y2 layer]} {
+    set units [$block getDbUnitsPerMicron]
+    set x1 [expr {round($x1 * $units) - 20}]
+    set y1 [expr {round($y1 * $units) - 20}]
+    set x2 [expr {round($x2 * $units) + 20}]
+    set y2 [expr {round($y2 * $units) + 20}]
+    foreach shape $obstruction_shapes {
+      lassign $shape shape_layer sx1 sy1 sx2 sy2 name
+      if {$shape_layer eq $layer && $sx1 <= $x2 && $sx2 >= $x1 && $sy1 <= $y2 && $sy2 >= $y1} {
+        dict set named $name 1
+      }
     }
   }
 }
@@ -267,6 +329,9 @@ if {$markers > 0} {
 }
 
 # Held nets back to what they were, with their wires untouched
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
 set overwritten 0
 dict for {name entry} $held {
   set net [$block findNet $name]
