@@ -416,8 +416,8 @@ sequencer           75 (63.2, 33.8), 76 (59.9, 41.3), 77 (52.4, 43.7), 78 (46.1,
 saturation unit     80 (93.4, 48.9), 81 (85.6, 45.6), 82 (83.7, 38.9), 83 (85.6, 31.9)
 ==================  ==========================================================================
 
-Release 1.2 uses 27 of the 504 spare gates and flops for STATUS.SATURATED and CONFIG.REVISION, in eleven
-clusters, and leaves 477 free (``flow/spare_change.list`` names each pin and net; ``make figures`` counts
+Release 1.2 uses 28 of the 504 spare gates and flops for STATUS.SATURATED and CONFIG.REVISION, in twelve
+clusters, and leaves 476 free (``flow/spare_change.list`` names each pin and net; ``make figures`` counts
 both). The cells stay where they were, and only wires changed.
 
 ==========================  ============================  ====================================================
@@ -425,7 +425,7 @@ Cluster                     Cells used                    Function
 ==========================  ============================  ====================================================
 grid 37, 30, 48             NAND2, INV, flop in each      saturated write-back of lanes 0, 1 and 2, registered
 grid 38                     NAND2                         lanes 0 and 2 merged
-sequencer 77, grid 19       BUF in each                   repeaters on the two long wires to the register port
+sequencer 77, grid 28, 19   BUF in each                   repeaters on the long wires to the register port
 grid 5                      NAND2, NOR2, AOI22, INV       STATUS decode, CONFIG decode, read data bit 24
 configuration bridge 71     NAND2, NOR2                   STATUS write of bit 2
 register port 67            AOI22, NOR2, INV              sticky flag: kept unless cleared, lanes 0 and 2, reset

@@ -259,15 +259,15 @@ builds release 1.1's layout, so it synthesizes release 1.1's RTL: `flow/flow.mk`
 sums (`flow/release_1_1.sha1`), and the build stops if either fails. Both files are generated from release
 1.1's commit by `make release-patch`, which needs the repository's history; run it again whenever `rtl/`
 changes. `make metal` then makes release 1.2's metal-only change on the ECO's database (the flow variant
-`metal`: `flow/scripts/spare_change.tcl` with `flow/spare_change.list` and `flow/spare_change.reroute`, at
-4 threads), and `make metal-synth` synthesizes release 1.2's RTL alone for sign-off's equivalence. Then it
+`metal`: `flow/scripts/spare_change.tcl` with `flow/spare_change.list`, `flow/spare_change.reroute` and
+`flow/spare_change.obstruct`, at 8 threads), and `make metal-synth` synthesizes release 1.2's RTL alone for sign-off's equivalence. Then it
 runs `signoff run` over every group and the three modes, and runs the project's own scripts on the final
 netlist: `make scan-flush` (scan shift flush of every chain), `make figures` (SLVT share, cell count,
 utilization in the L, clock skew and insertion, the accumulate loop without exceptions, and from run 15 on
 the spare cells), `make four-state`
 (Icarus, no control output unknown after reset) and `make check-modes` (the `shift` and `capture` constraints on the final database). Each of
 these own checks also runs a failing case of its own. `make handoff` then builds the hand-off views from
-the ECO's database and sign-off's run into `build/handoff/` (about 17 minutes at 4 threads), each with its
+release 1.2's final database and sign-off's run into `build/handoff/` (about 17 minutes at 4 threads), each with its
 check and a failing case. Other targets: `make hold-buffers` (hold buffers and their loads by class), `make place-report`, `make layout-image`,
 `make routed-image`, `make bench`, `make mutants`, `make coverage`.
 
