@@ -10,8 +10,8 @@ from collections import defaultdict
 import oplist
 import rows
 import vbr_model
-from vbr_format import (CONSTANTS, SOURCES, term, sat48, write_back, seed, angle_lookup, saturation_lookup,
-                        to_signed32)
+from vbr_format import (CONSTANTS, SOURCES, term, sat48, write_back, write_back_saturates, seed, angle_lookup,
+                        saturation_lookup, to_signed32)
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CONSTANT_CODES = {SOURCES[name]: to_signed32(value) for name, value in CONSTANTS.items()}
@@ -29,6 +29,7 @@ class CycleEngine:
         self.rf = [0] * 32
         self.events = defaultdict(list)
         self.cycle = 0
+        self.saturated_writebacks = []
 
     # Registers that may not carry anything into a slot get random words at its start, so a row that
     # reads one before writing it shows as a mismatch.
@@ -71,6 +72,7 @@ class CycleEngine:
     def run_slot(self, machine, drive, prologue):
         """One slot: machine is the electrical machine (ignored in the prologue). Returns the pushes."""
         self._poison()
+        self.saturated_writebacks = []
         carried = {31 - i for i in range(len(oplist.CARRIED))}
         for word in range(32):
             if prologue or word not in carried:
@@ -152,6 +154,8 @@ class CycleEngine:
                 elif kind == "wb":
                     _, lane, value = event
                     self.res[lane], self.rem[lane] = write_back(value)
+                    if write_back_saturates(value):
+                        self.saturated_writebacks.append((row_index, lane))
             self.cycle += 1
         if self.events:
             raise AssertionError(f"effects left over at the slot end: {dict(self.events)}")
