@@ -260,7 +260,8 @@ write-back does not set the flag.
   held request (see Requests that meet).
 * After scan shift the flag is undefined until the next core reset.
 
-The reference model gives the flag at the end of every step (``tests/cases/*/status.hex``).
+The reference model gives the flag at the end of every step (``tests/cases/*/status.hex``), and the row
+and lane of every saturated write-back of a slot (``saturations.hex``).
 
 Memory words
 ------------

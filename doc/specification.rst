@@ -1056,8 +1056,9 @@ Run                                   Checks
 ``+test=edges``                       order-dependent saturation, tiny and zero pivots, angle wrap,
                                       saturation segment clamp and negative fluxes, a lane 1 product
                                       on a rounding tie, stored speed saturated at both limits;
-                                      STATUS.SATURATED through writes, a clear, both resets and a clear
-                                      decoded in the cycle of a set
+                                      STATUS.SATURATED through writes, a clear, both resets, a clear
+                                      decoded in the cycle of a set, and each lane's saturated
+                                      write-back alone between a timed clear and a timed read
 ``+test=midrun``                      memory writes while running, landing in every phase of a slot
 ``+test=restart``                     stop within a step, RUNNING polled, new parameters for several
                                       machines including machine 0, restart; RUN cleared and set
@@ -1088,7 +1089,12 @@ of the last machine (at least one) and the slots whose speed sits at a limit (th
 last of these one STATUS access is launched at a chosen core cycle after the voltage beat, which the bench
 gets by holding one ``cfg_clk`` edge back. Reads find the first cycle that sees the set, and a clear
 launched one cycle earlier is decoded in the cycle of the set, which must win. The run prints how often
-that happened (``COVER saturated_set_and_clear``) and fails if it never did.
+that happened (``COVER saturated_set_and_clear``) and fails if it never did. Each lane that the model shows
+saturating a write-back alone in some slot then has one such slot run alone. A clear is timed to the row of
+the slot's previous saturated write-back and a read to the row before its next one, each placed by its
+distance in rows from the write-back that the reads found. The read must give the flag that the model gives
+for the rows between the two, so a lane whose write-back never reaches the flag fails. The two accesses need
+at least 40 core cycles between them, and a slot with less room is not used.
 
 All twelve runs pass on the RTL. Each run fails on a flipped bit in an expected file or a short drive file,
 and the reset runs fail on copies of the RTL without the ready gating (R7) or without the cross-domain
@@ -1098,9 +1104,9 @@ Test cases
 ----------
 
 Each case is a folder ``tests/cases/NAME/`` of hex files, written by ``model/gen_cases.py`` and read by the
-testbench with ``$readmemh``. Only ``status.hex`` has a comment, a first line that names its generator. The
-cases are for three lanes (M = 6), which is the generator's default, and ``--lanes 4`` writes them for eight
-machines.
+testbench with ``$readmemh``. Only ``status.hex`` and ``saturations.hex`` have a comment, a first line that
+names their generator. The cases are for three lanes (M = 6), which is the generator's default, and
+``--lanes 4`` writes them for eight machines.
 
 ===========  =======  ===========================================================================
 Case         Steps    Contents
@@ -1120,27 +1126,34 @@ reset        8        a plain run that the reset runs restart from its start
 Every case loads each table word that its run reads, so a gate-level simulation with random memory
 contents agrees with the model. The files are:
 
-================  =============================================================================================
-File              Contents
-================  =============================================================================================
-``meta.hex``      16 words of 32 bits: [0] steps before the stop (all steps if there is no stop), [1] machines
-                  M, [2] steps after the restart (0 for no restart), [3] lines in ``init.hex``, [4] lines in
-                  ``update.hex``, [5] writes in ``midrun.hex``, [6] lines in ``state.hex``, [7..15] 0
-``init.hex``      register-port writes after reset with the engine stopped, one per line as
-                  {addr[13:0], data[31:0]} in 12 hex digits
-``update.hex``    writes after the stop and before the restart, same format
-``midrun.hex``    writes while running, {step[15:0], slot[15:0], addr (16 bits), data[31:0]} in 20 hex digits.
-                  The write is made during slot ``slot`` of step ``step``, counted from 0 at the first start,
-                  and the model applies it from slot+2. Writes come as low and high half pairs, three or
-                  more slots apart.
-``drive.hex``     one line per machine per step, before and after a restart, {T_L, v_c, v_b, v_a} in 32 hex
-                  digits
-``net.hex``       expected network beats, three lines of 24 hex digits per machine per step
-``shaft.hex``     expected shaft beat, one line of 24 hex digits per machine per step
-``state.hex``     the state memory after the last step, one 64-bit word per line in 16 hex digits
-``status.hex``    STATUS.SATURATED at the end of each step, before and after a restart, one digit per line,
-                  counted from the core reset; the prologue belongs to the step that follows it
-================  =============================================================================================
+====================  =============================================================================================
+File                  Contents
+====================  =============================================================================================
+``meta.hex``          16 words of 32 bits: [0] steps before the stop (all steps if there is no stop), [1] machines
+                      M, [2] steps after the restart (0 for no restart), [3] lines in ``init.hex``, [4] lines in
+                      ``update.hex``, [5] writes in ``midrun.hex``, [6] lines in ``state.hex``, [7] lines in
+                      ``saturations.hex``, [8..15] 0
+``init.hex``          register-port writes after reset with the engine stopped, one per line as
+                      {addr[13:0], data[31:0]} in 12 hex digits
+``update.hex``        writes after the stop and before the restart, same format
+``midrun.hex``        writes while running, {step[15:0], slot[15:0], addr (16 bits), data[31:0]} in 20 hex digits.
+                      The write is made during slot ``slot`` of step ``step``, counted from 0 at the first start,
+                      and the model applies it from slot+2. Writes come as low and high half pairs, three or
+                      more slots apart.
+``drive.hex``         one line per machine per step, before and after a restart, {T_L, v_c, v_b, v_a} in 32 hex
+                      digits
+``net.hex``           expected network beats, three lines of 24 hex digits per machine per step
+``shaft.hex``         expected shaft beat, one line of 24 hex digits per machine per step
+``state.hex``         the state memory after the last step, one 64-bit word per line in 16 hex digits
+``status.hex``        STATUS.SATURATED at the end of each step, before and after a restart, one digit per line,
+                      counted from the core reset; the prologue belongs to the step that follows it
+``saturations.hex``   every saturated write-back of a slot, one per line as {machine step[15:0], row[7:0],
+                      lane[7:0]} in 8 hex digits. Machine steps count the slots from 0 at the first start,
+                      before and after a restart, and the row is the schedule row at whose end the lane
+                      writes the result back. The generator runs the schedule package cycle by cycle on the
+                      case for it and checks each slot's count against the model. A prologue's write-backs
+                      are not listed.
+====================  =============================================================================================
 
 Other checks
 ------------

@@ -88,14 +88,34 @@ the core reset term of the flag (``vbr_reg_port.sv`` line 180, inverted), which 
 Single-bit changes of the new lines were also tried on copies of the RTL: each lane's saturated write-back
 stuck at 0, ``writeback_due`` or ``overflow`` stuck at 1 in every lane, the flag without its reset or without
 holding its value, a clear that wins over a set, a clear without its write, decode or configuration-reset
-term, and CONFIG.REVISION at 0. The benches catch eleven of the twelve. The clear that wins is caught only
-by the clear decoded in the cycle of a set, the clear without its configuration-reset term only by that
-reset swept across a clear, and lane 2 stuck at 0 only by the last machine's slot run alone.
+term, and CONFIG.REVISION at 0. The edges run now catches all twelve. The clear that wins is caught only by
+the clear decoded in the cycle of a set, and the clear without its configuration-reset term only by that
+reset swept across a clear.
 
-Lane 1 stuck at 0 survives. In the edges case lane 1 saturates only in the slots of machines 0 and 1, at
-rows 79 and 104, and lanes 0 and 2 saturate in the same slots at rows 58 and 103. A clear after row 58 and
-a read before row 103 would show it, but the bench sees a set only as its effect at the port and cannot
-tell which lane made it. A case whose only saturated write-back of a slot is in lane 1 would catch it.
+Lane 1 stuck at 0 survived until the edges run tried each lane alone. In the edges case lane 1 saturates a
+write-back only in the slots of machines 0 and 1, in rows 79 and 104. Those slots also have saturated
+write-backs of lane 0 in row 58 and of lane 2 in row 103, so a read after the slot found the flag set
+whichever lanes had set it. The generator now writes ``saturations.hex``, the schedule row and lane of every
+saturated write-back of each slot, from the schedule package run cycle by cycle on the case, and it stops if
+a slot's count differs from the model's. Once the set-and-clear search has found that a read launched 84
+cycles after the voltage beat is the first to see the speed write-back of row 84, the bench takes each lane
+that saturates a write-back alone in some slot and runs one such slot alone. It times a clear to the row of
+the slot's previous saturated write-back and a read to the row before its next one. For lane 1 that is the
+slot of step 4 machine 1, with the clear at row 58 and the read at row 102, and the model gives the flag
+at 1 from row 79 alone. Lane 0 gets a read at row 48 after its write-back of row 30, and lane 2 a clear at
+row 79 before its write-back of row 103, so lane 2 stuck at 0 is now caught twice.
+
+On a copy of the RTL whose register port takes lane 1's input to the flag as 0, ``signoff run
+signoff/vbr_engine.toml --only bench -j 2`` fails the edges run, and every other run passes:
+
+.. code-block:: text
+
+   BENCH FAIL STATUS.SATURATED is 0 after a clear for row 58 and a read for row 102 of step 4 machine 1,
+   the model gives 1 from lane 1's write-back in row 79 (time 54383.165 ns, core cycle 48950)
+
+The clear and the read are 44 cycles apart. Two timed accesses need about 36 on this bench, since the
+bridge waits two idle cycles after each ack and the next request must wait for two more edges, so the bench
+uses no window of less than 40 cycles.
 
 Figures from ``signoff run signoff/vbr_engine.toml --only mutants -j 4`` with signoff 1.6d and the default
 draw; the other draws ran with ``-j 3``.

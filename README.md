@@ -51,13 +51,14 @@ the review's findings T1 to T11 (`doc/design_review.rst`), the model and `status
 testbench's checks of the flag and of CONFIG, the RTL, the change list and its stage with `[frozen]`
 passing against release 1.1's database, equivalence and the RTL check against release 1.2's RTL, the
 used spares in the floorplan check, the scan flush and the figures, and the records of release 1.1's
-clock skew (`runs/clock_skew.rst`) and the figures check.
+clock skew (`runs/clock_skew.rst`) and the figures check. The edges run also takes each lane's saturated
+write-back alone between a timed clear and a timed read, at rows that the model gives, which catches the
+hand-made mutant of lane 1's register stuck at 0 (`runs/mutants.rst`).
 
 Open: the corner-spacing pairs (the router does not hold new wires to corner spacing against the held
 special shapes; run 20c routed the held nets of those pairs again; three attempts each met one more held net in the
 way, and the fourth was stopped, see `runs/release_1_2.rst`), a clean
-`make signoff` of release 1.2 from an empty `build/`, `make handoff` and `--release`; the hand-made
-mutant of lane 1's register stuck at 0 survives (`runs/mutants.rst`).
+`make signoff` of release 1.2 from an empty `build/`, `make handoff` and `--release`.
 
 ## Release 1.1
 
