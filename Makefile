@@ -54,9 +54,11 @@ scan-flush:
 	! scripts/scan_flush $(FLUSH_NETLIST) --change $(CHANGE_LIST) --case tests/cases/scan_flush_spare \
 		> $(FLUSH_LOGS)/case_spare.log 2>&1
 	grep -qF -f tests/cases/scan_flush_spare/expected.txt $(FLUSH_LOGS)/case_spare.log
-	! scripts/scan_flush $(FLUSH_NETLIST) --case tests/cases/scan_flush_cut > $(FLUSH_LOGS)/case_cut.log 2>&1
+	! scripts/scan_flush $(FLUSH_NETLIST) $(if $(FLUSH_CHANGE),--change $(FLUSH_CHANGE)) --case tests/cases/scan_flush_cut \
+		> $(FLUSH_LOGS)/case_cut.log 2>&1
 	grep -qF -f tests/cases/scan_flush_cut/expected.txt $(FLUSH_LOGS)/case_cut.log
-	! scripts/scan_flush $(FLUSH_NETLIST) --case tests/cases/scan_flush_enable > $(FLUSH_LOGS)/case_enable.log 2>&1
+	! scripts/scan_flush $(FLUSH_NETLIST) $(if $(FLUSH_CHANGE),--change $(FLUSH_CHANGE)) --case tests/cases/scan_flush_enable \
+		> $(FLUSH_LOGS)/case_enable.log 2>&1
 	grep -qF -f tests/cases/scan_flush_enable/expected.txt $(FLUSH_LOGS)/case_enable.log
 
 # Targets that sign-off does not measure; FIGURES_DB and FIGURES_SPEF select the database.
