@@ -1,4 +1,4 @@
-Release 1.2: STATUS.SATURATED as a metal-only change (runs 18 to 20)
+Release 1.2: STATUS.SATURATED as a metal-only change (runs 18 to 21)
 ====================================================================
 
 Release 1.2 adds the sticky flag STATUS.SATURATED and CONFIG.REVISION = 1 (interface specification,
@@ -20,7 +20,9 @@ copy with ``flow/release_1_1.patch`` applied and checked against ``flow/release_
 clean checkout at a3179e3 with an empty ``build/``, reproduced run 16 through placement (byte-identical
 ``3_place.odb``; the synthesized netlist differs only in the source paths of its attributes, and the tree
 database in 112 bytes of the same kind) and was stopped in detailed routing to free the cores for the
-change's runs. No clean rebuild of release 1.2 from an empty ``build/`` to its sign-off was completed.
+change's runs. Run 21, the release run, began with ``make eco`` from a clean checkout at 17d2580 with an
+empty ``build/`` at 8 threads, and its ``eco/6_final.odb``, ``6_final.v`` and ``6_final.def`` are again
+byte-identical to run 16's (8,212 s from the start to the ECO's GDS).
 
 The change
 ----------
@@ -72,13 +74,25 @@ Traps met on the way, each answered in the stage:
 - Some release 1.1 wires lie on pins that the change connects (a spare's output, lane 0's
   ``writeback_due``): six such nets, each named by a marker, are routed again
   (``flow/spare_change.reroute``).
-- The router does not hold new wires to corner spacing against the held special shapes: sign-off found 41
-  pairs (M2.S.6 and M3.S.6) in run 20b. The 40 held nets of those pairs joined the reroute list (run 20c),
-  which then did not converge: each of three attempts named one more held net in the way, and the
-  fourth was stopped unfinished.
-  Holding fewer nets (only those near the change) or checking corner spacing against the held shapes in
-  the stage are the next tries. The committed reroute list is run 20b's again, so that ``make signoff``
-  ends in sign-off, and the pairs stand in ``signoff/pending``.
+- The router does not hold new wires to corner spacing against special wires. Run 20b's sign-off found 41
+  corner-spacing pairs (M2.S.6 and M3.S.6 in the deck), each between a new wire and a held one, almost all
+  at a small patch that the router had put at a new wire's end. The router's own check, run on that
+  database, finds them, but it found none with the held nets special. Routing the held nets of the pairs
+  again (run 20c) did not converge: each of three attempts met one more held net in the way.
+- The router does check new wires against obstructions, corner spacing included. The stage now holds the
+  nets of ``flow/spare_change.obstruct`` as obstructions of their shapes instead of special wires. Trials
+  that held many more nets so were given up: every held net as an obstruction (1.35 million shapes) took
+  27 GB for the router's check alone, and the shapes within a routing cell of the change's global-route
+  guides (about 300,000) left 16 to 41 markers against obstructions and supply wires at pins and grew
+  past 29 GB in the router's later passes, where the memory limit stopped them (run 21's detailed routing
+  shared the machine). So the list holds only nets found at a pair: the 40 of run 20b,
+  then those that the router's check of the change's region named after each trial of the stage on run
+  16's database (five after the first, one after the second, none after the third).
+- The router reads the design once, at its first command in a session, so obstructions added after
+  ``pin_access`` are not seen, and its check after the routing reports the held nets as they were during
+  it. Every check of a trial therefore ran in a new session on the written database.
+- A marker on an obstruction names the held net whose shape lies under it, for the reroute list, as a
+  marker on a special wire does.
 
 Runs on run 18's database
 -------------------------
@@ -102,29 +116,67 @@ Run        Commit   Result
                     stopped unfinished
 =========  =======  =====================================================================================
 
-Figures of run 20b (sign-off):
+Trials of the corner-spacing fix and run 21
+-------------------------------------------
 
-=============================================  ================================================
-Figure                                          Run 20b
-=============================================  ================================================
-cells added, removed, resized, moved            0, 0, 0, 0 (frozen)
-nets rerouted                                   65 (frozen)
-wire added by the change                        1,217 um on the 65 nets; total 472,544 um
-layers changed                                  M1 to M7 and V1 to V6 (13 masks); V7, M8, V8, M9
-                                                held by frozen
-new paths, setup at SS                          +205.5 ps (lane 2 register), flag +442.0 ps
-new paths, hold at FF                           +20.4 ps (lane 0 register), flag +76.7 ps
-block setup, ``func`` SS                        +47.0 ps
-block hold, FF, each of the three modes          +9.5 ps in each
-power at TT (estimate)                          36.11 mW
-change stage, wall                              308 s at 8 threads
-=============================================  ================================================
+Each trial ran the stage on run 16's database at 8 threads outside ``make``, and then the router's own
+check in a new session on eight windows of about 30 x 45 um over the change's region (x 28 to 146 um,
+y 6 to 96 um). Markers that name a touched net were counted; the others lie on the windows' edges or
+are of kinds that sign-off does not judge.
 
-The worst new setup path runs from a lane's accumulator through the rounding increment and ``overflow``
-into the lane register; the worst new hold path is the same start into lane 0's register, whose clock
-is on the free tree and arrives before the lane's gated clock.
+=========  =======================================  ==============================================
+Round      Held as obstructions                     Markers on touched nets (router's check)
+=========  =======================================  ==============================================
+1          the 40 nets of run 20b's pairs           6 corner-spacing pairs, 5 more held nets
+2          45 nets                                  1 pair, 1 more held net
+3          46 nets (``flow/spare_change.obstruct``) none
+=========  =======================================  ==============================================
 
-``vbr_engine_metal.png`` (``make metal-image``) shows the change from a trial of the stage at d53f361 on
-run 16's database: the used spares and the change's nets highlighted, the supply grid above M7 hidden. That
-trial predates the second lane 1 repeater (grid 28) and the corrected reset nets, so two short nets
-differ from run 20b's.
+Run 21 is ``make signoff`` at 67b41ac in the checkout whose empty ``build/`` had been filled by ``make eco``
+(section The start). The stage routed in its first attempt, with no marker, in 361 s. Sign-off passed every
+check, and ``routing`` and ``drc`` failed only because their pending rows for the corner-spacing pairs had
+nothing left under them. ``record`` failed on the excepted endpoints (14,100 against 14,096). With the rows
+removed, ``signoff run signoff/vbr_engine.toml -j 8 --record`` on the same database ended in SIGNOFF PASS,
+29 checks passed and none open, and renewed ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 85 s
+   PASS  routing      6 of 6 items passed, 371 s
+   PASS  drc          3 of 3 items passed, 551 s
+   SIGNOFF PASS vbr_engine: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=============================================  =============================  =============================
+Figure                                          Run 20b                        Run 21
+=============================================  =============================  =============================
+cells added, removed, resized, moved            0, 0, 0, 0 (frozen)            0, 0, 0, 0 (frozen)
+nets rerouted                                   65 (frozen)                    65 (frozen)
+wire of the 65 nets, total wire                 1,217 um; 472,544 um           1,220 um (557 um before);
+                                                                               472,546 um
+layers changed                                  M1 to M7, V1 to V6             M1 to M7, V1 to V6 (13 masks)
+corner-spacing pairs (routing check)            41                             0
+new paths, setup at SS                          +205.5 ps (lane 2 register),   +205.4 ps (lane 2 register),
+                                                flag +442.0 ps                 flag +443.1 ps
+new paths, hold at FF                           +20.4 ps (lane 0 register),    +20.4 ps (lane 0 register),
+                                                flag +76.7 ps                  flag +74.9 ps
+block setup, ``func`` SS                        +47.0 ps                       +46.3 ps
+block hold, FF, each of the three modes         +9.5 ps                        +9.5 ps
+power at TT (estimate)                          36.11 mW                       36.11 mW
+change stage, wall                              308 s at 8 threads             361 s at 8 threads
+=============================================  =============================  =============================
+
+The new paths' hold slack is the same in ``func``, ``shift`` and ``capture`` (the lane registers and the
+flag are no scan flops). The worst new setup path runs from a lane's accumulator through the rounding
+increment and ``overflow`` into the lane register. The worst new hold path is the same start into lane
+0's register, whose clock is on the free tree and arrives before the lane's gated clock.
+
+Run 21's own scripts: the four-state simulation, the tester modes' check, the scan flush (eight chains,
+4 used and 80 free spare flops outside them) and ``make figures`` (28 used, 476 free spares; clock skew
+77.2 ps) passed. The floorplan check failed on release 1.1's placement: the clock gate
+``u_angle_unit.u_clock_gate.u_icg`` sits in the pin channel of ``g_table[3]``'s SRAM, in every database
+from the tree's on (it passes on the placed one). A metal-only change cannot move it, so it stays open
+for the next new layout. The scan flush's failing cases at first read no change list and failed on the
+used spares before their own fault; they now read it.
+
+``vbr_engine_metal.png`` (``make metal-image``) shows run 21's routed change: the used spares and the
+change's nets highlighted, the supply grid above M7 hidden.
