@@ -17,6 +17,13 @@ reports. Releases 1.0 and 1.0.1 (runs 13 and 14) carry an older layout of the sa
 names them where it compares. Section Estimates and open checks lists what rests on an estimate and what
 was not checked.
 
+Release 1.2 (run 21) is a metal-only change of this layout: every cell, its place, the clock tree, the
+pins and the supply grid are those of run 16, and only M1 to M7 and V1 to V6 changed, on 65 nets (section
+Spare cells). Its hand-off views are built from run 21. Its sign-off figures that these notes quote moved
+little: setup +46.3 ps at SS and hold +9.5 ps at FF, power 36.11 mW, the IR drop 0.86% (estimates), and
+the clock skew of ``core_clk`` 77.2 ps at SS (``make figures``). The per-port and per-clock tables below
+were not measured again on run 21.
+
 
 Outline and keep-outs
 =====================

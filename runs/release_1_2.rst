@@ -139,12 +139,18 @@ nothing left under them. ``record`` failed on the excepted endpoints (14,100 aga
 removed, ``signoff run signoff/vbr_engine.toml -j 8 --record`` on the same database ended in SIGNOFF PASS,
 29 checks passed and none open, and renewed ``runs/signoff.csv``.
 
+``make handoff`` then built the views from run 21's final database and that run (HANDOFF PASS, the Liberty
+views within -6.0 to +7.1 ps of sign-off at SS, TT and FF), and ``signoff run signoff/vbr_engine.toml -j 8 --release`` at
+05fcbeb ended in SIGNOFF PASS, 30 checks passed and none open, record 20 of 20.
+
 .. code-block:: text
 
    PASS  frozen       11 of 11 items passed, 85 s
    PASS  routing      6 of 6 items passed, 371 s
    PASS  drc          3 of 3 items passed, 551 s
    SIGNOFF PASS vbr_engine: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   (--release) PASS  record       20 of 20 items passed, 0 s
+   (--release) SIGNOFF PASS vbr_engine: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 =============================================  =============================  =============================
 Figure                                          Run 20b                        Run 21
