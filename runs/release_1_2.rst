@@ -35,6 +35,67 @@ against each term's function, the nets that carry ``writeback_due`` and ``overfl
 register port's decodes, ``we_q``, ``wdata_q[2]`` and the two resets. ``flow/spare_change.list`` connects
 28 spare cells of 12 clusters to them (4 flops and 24 gates; integration notes, section Spare cells).
 
+The RTL change as ``git show -U0 422a532 -- rtl/`` gives it:
+
+.. code-block:: diff
+
+   diff --git a/rtl/vbr_engine.sv b/rtl/vbr_engine.sv
+   --- a/rtl/vbr_engine.sv
+   +++ b/rtl/vbr_engine.sv
+   @@ -109,0 +110,2 @@ module vbr_engine #(
+   +  logic [LANES-1:0] lane_saturated;
+   +
+   @@ -131 +133,2 @@ module vbr_engine #(
+   -    .memory_rdata (memory_rdata)
+   +    .memory_rdata (memory_rdata),
+   +    .lane_saturated (lane_saturated)
+   @@ -397 +400,2 @@ module vbr_engine #(
+   -      .remainder (lane_remainder[k])
+   +      .remainder (lane_remainder[k]),
+   +      .write_saturated (lane_saturated[k])
+   diff --git a/rtl/vbr_mac_lane.sv b/rtl/vbr_mac_lane.sv
+   --- a/rtl/vbr_mac_lane.sv
+   +++ b/rtl/vbr_mac_lane.sv
+   @@ -17 +17,2 @@ module vbr_mac_lane (
+   -  output logic [31:0] remainder
+   +  output logic [31:0] remainder,
+   +  output logic        write_saturated
+   @@ -439,0 +441,7 @@ module vbr_mac_lane (
+   +  // Saturated write-back for STATUS.SATURATED. This one flop runs on the free clock, since on the gated
+   +  // clock it would hold its last value once the gate closes. It has no reset and is flushed by the
+   +  // second edge of a core reset.
+   +  always_ff @(posedge clk) begin
+   +    write_saturated <= writeback_due & overflow;
+   +  end
+   +
+   diff --git a/rtl/vbr_reg_port.sv b/rtl/vbr_reg_port.sv
+   --- a/rtl/vbr_reg_port.sv
+   +++ b/rtl/vbr_reg_port.sv
+   @@ -29 +29,3 @@ module vbr_reg_port #(
+   -  input  logic [5:0][63:0] memory_rdata
+   +  input  logic [5:0][63:0] memory_rdata,
+   +
+   +  input  logic [LANES-1:0] lane_saturated
+   @@ -39,0 +42 @@ module vbr_reg_port #(
+   +  localparam logic [7:0] CONFIG_REVISION = 8'd1;
+   @@ -62,0 +66,2 @@ module vbr_reg_port #(
+   +  logic   saturated;
+   +  logic   saturated_clear;
+   @@ -169,0 +175,8 @@ module vbr_reg_port #(
+   +  // STATUS.SATURATED: sticky, write one to clear, and a set wins over a clear. The configuration reset
+   +  // keeps it, so a clear is dropped while that reset is asserted, as the CTRL write is.
+   +  assign saturated_clear = state == DECODE && we_q && !cfg_rst && address_q == ADDRESS_STATUS && wdata_q[2];
+   +
+   +  always_ff @(posedge clk) begin
+   +    saturated <= !rst && (|lane_saturated || (saturated && !saturated_clear));
+   +  end
+   +
+   @@ -184,2 +197,2 @@ module vbr_reg_port #(
+   -        ADDRESS_STATUS: read_data <= {steps, 14'd0, active, running};
+   -        ADDRESS_CONFIG: read_data <= {8'd0, CONFIG_SLOT_CYCLES, CONFIG_MACHINES, CONFIG_LANES};
+   +        ADDRESS_STATUS: read_data <= {steps, 13'd0, saturated, active, running};
+   +        ADDRESS_CONFIG: read_data <= {CONFIG_REVISION, CONFIG_SLOT_CYCLES, CONFIG_MACHINES, CONFIG_LANES};
+
 ===============================  ==============  =================================================
 Cluster (place, um)              Cells           Function
 ===============================  ==============  =================================================
@@ -124,13 +185,13 @@ check in a new session on eight windows of about 30 x 45 um over the change's re
 y 6 to 96 um). Markers that name a touched net were counted; the others lie on the windows' edges or
 are of kinds that sign-off does not judge.
 
-=========  =======================================  ==============================================
-Round      Held as obstructions                     Markers on touched nets (router's check)
-=========  =======================================  ==============================================
-1          the 40 nets of run 20b's pairs           6 corner-spacing pairs, 5 more held nets
-2          45 nets                                  1 pair, 1 more held net
-3          46 nets (``flow/spare_change.obstruct``) none
-=========  =======================================  ==============================================
+=========  ================================================  ==============================================
+Round      Held as obstructions                              Markers on touched nets (router's check)
+=========  ================================================  ==============================================
+1          the 40 nets of run 20b's pairs                    6 corner-spacing pairs, 5 more held nets
+2          45 nets                                           1 pair, 1 more held net
+3          46 nets (``flow/spare_change.obstruct``)          none
+=========  ================================================  ==============================================
 
 Run 21 is ``make signoff`` at 67b41ac in the checkout whose empty ``build/`` had been filled by ``make eco``
 (section The start). The stage routed in its first attempt, with no marker, in 361 s. Sign-off passed every
