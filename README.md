@@ -52,6 +52,12 @@ FF. The block is signed off at release 1.2. Records:
 | Build, wall | 9,182 s (flow to the ECO's GDS) | 8,212 s to the ECO's GDS, then 439 s for the change and 111 s for release 1.2's synthesis |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS |
 
+The four used spare flops (`spare_grid_37_dff`, `spare_grid_30_dff`, `spare_grid_48_dff`, the lane
+registers, and `spare_reg_port_65_dff`, the flag) are functional flops without scan and stay out of the
+chains. Scan patterns therefore do not test stuck-at faults on them or on the gates between the lane
+registers and the flag (the lane merge, the repeaters, the hold, clear and reset terms); the flag's
+functional test covers them (integration notes, section Spare cells).
+
 Closed in this work: the specification and interface specification of the flag and the revision, with
 the review's findings T1 to T11 (`doc/design_review.rst`), the model and `status.hex` of every case, the
 testbench's checks of the flag and of CONFIG, the RTL, the change list and its stage with `[frozen]`
