@@ -193,11 +193,12 @@ Round      Held as obstructions                              Markers on touched 
 3          46 nets (``flow/spare_change.obstruct``)          none
 =========  ================================================  ==============================================
 
-Run 21 is ``make signoff`` at 67b41ac in the checkout whose empty ``build/`` had been filled by ``make eco``
+Run 21 is ``make signoff`` at 8aa693f (the testbench before the edges run's lane trials) in the checkout whose empty ``build/`` had been filled by ``make eco``
 (section The start). The stage routed in its first attempt, with no marker, in 361 s. Sign-off passed every
 check, and ``routing`` and ``drc`` failed only because their pending rows for the corner-spacing pairs had
-nothing left under them. ``record`` failed on the excepted endpoints (14,100 against 14,096). With the rows
-removed, ``signoff run signoff/vbr_engine.toml -j 8 --record`` on the same database ended in SIGNOFF PASS,
+nothing left under them. ``record`` failed on the excepted endpoints (14,100 against 14,096). At 67b41ac, with
+the lane trials in and the rows removed, ``signoff run signoff/vbr_engine.toml -j 8 --record`` on the same
+database ended in SIGNOFF PASS,
 29 checks passed and none open, and renewed ``runs/signoff.csv``.
 
 ``make handoff`` then built the views from run 21's final database and that run (HANDOFF PASS, the Liberty

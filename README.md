@@ -29,9 +29,11 @@ grid above M7 hidden.
 
 Run 21 is the release run. A clean checkout with an empty `build/` ran `make eco` at 17d2580, which gave
 databases byte-identical to run 16's (release 1.1), so release 1.1's figures below are the start's. At
-67b41ac, whose base-flow inputs are the same, `make signoff` in that checkout ran the change, the synthesis
-of release 1.2's RTL and sign-off. Sign-off passed every check but three pending rows, which
-no longer had anything under them and were removed. A whole run with `--record` then ended in
+8aa693f, whose base-flow inputs are the same, `make signoff` in that checkout ran the change, the synthesis
+of release 1.2's RTL and sign-off, with the testbench as it was before the edges run's lane trials.
+Sign-off passed every check but three pending rows, which no longer had anything under them and were
+removed, and the record. At 67b41ac (the lane trials in, the rows out) a whole run with `--record` then
+ended in
 SIGNOFF PASS (29 checks, none open) and renewed `runs/signoff.csv`, `make handoff` built the views from it,
 and `signoff run signoff/vbr_engine.toml --release` at 05fcbeb ended in SIGNOFF PASS, 30 checks passed and
 none open (lock 2 of 2, record 20 of 20, `frozen` 11 of 11), in `func`, `shift` and `capture` at SS, TT and
