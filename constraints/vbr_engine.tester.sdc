@@ -66,19 +66,27 @@ set_false_path -hold -from $reset_pins
 
 # Crossings between core_clk and cfg_clk
 # No chain crosses between the clocks. The functional handshake paths keep their bound of one
-# core_clk period from the functional mode.
+# core_clk period from the functional mode. They have no hold relation in either tester mode, for a
+# reason of each mode's own (the functional one, that the far side waits for the synchronized toggle,
+# does not hold here, since every flop takes D at a capture edge whatever the toggles say):
+# - shift: scan_en is high in every shift cycle, so each flop takes its scan input, and these paths
+#   end only at data inputs;
+# - capture: the patterns pulse core_clk and cfg_clk in separate capture cycles, never both in one
+#   (integration notes, section Scan). A capture edge of one clock therefore meets no launch on the
+#   other, and what one clock launches at its capture edge is shifted out before the other clock's
+#   flops take D again.
 set crossing_bound 1111
 set cfg_bundle [get_cells {u_cfg_bridge.held_* u_cfg_bridge.request_toggle*}]
 set core_return [get_cells {u_reg_port.read_data* u_reg_port.acknowledge_toggle*}]
 
 # Request toggle and held bundle into the core domain
 set_max_delay $crossing_bound -ignore_clock_latency -from $cfg_bundle -to [get_clocks core_clk]
-# The core samples the bundle only after the synchronized toggle, so hold does not apply
+# No hold relation in shift or capture (above)
 set_false_path -hold -from $cfg_bundle -to [get_clocks core_clk]
 
 # Acknowledge toggle and read data into the configuration domain
 set_max_delay $crossing_bound -ignore_clock_latency -from $core_return -to [get_clocks cfg_clk]
-# The read data is taken only after the synchronized acknowledge, so hold does not apply
+# No hold relation in shift or capture (above)
 set_false_path -hold -from $core_return -to [get_clocks cfg_clk]
 
 # Scan enable. Free in shift, where it is timed into each flop's and each clock gate's SE pin from the

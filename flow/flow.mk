@@ -30,9 +30,9 @@ FLOW_PLACE_INPUTS     = $(VBR_ROOT)/flow/settings/placement.mk \
                           place_global.tcl spare_cells.tcl)
 FLOW_CTS_INPUTS       = $(VBR_ROOT)/flow/settings/cts.mk \
                         $(addprefix $(FLOW_SCRIPTS)/,cts_plan.tcl cts_finish.tcl clock_sinks.tcl \
-                          scan_restitch.tcl)
+                          scan_restitch.tcl channels.tcl)
 FLOW_ROUTE_INPUTS     = $(VBR_ROOT)/flow/settings/route.mk $(FLOW_SCRIPTS)/route_plan.tcl \
-                        $(FLOW_SCRIPTS)/clock_sinks.tcl
+                        $(FLOW_SCRIPTS)/clock_sinks.tcl $(FLOW_SCRIPTS)/channels.tcl
 FLOW_FINAL_INPUTS     = $(VBR_ROOT)/flow/settings/final.mk $(FLOW_SCRIPTS)/final_setup.tcl
 
 # The base flow builds release 1.1's layout, which release 1.2 changes in metal only, so it synthesizes
@@ -163,18 +163,24 @@ place-report: $(FLOW_STAMPS)/place.done
 		> /dev/null
 	grep -A3 "^corner\|^cells" $(FLOW_LOGS)/3_7_timing.log
 
-# Clock trees and repair, routing, fill and the final database with its GDS
+# Clock trees and repair, routing, fill and the final database with its GDS. The floorplan check runs on
+# the tree's and the global route's databases, after the legalizations that could move logic into an SRAM
+# pin channel.
 .PHONY: cts grt route final
 cts: $(FLOW_STAMPS)/cts.done
 $(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/place.done $(FLOW_STAMPS)/cts.sum
 	rm -f $@
 	$(ORFS) do-cts
+	$(FLOOR_CHECK) $(FLOW_RESULTS)/4_cts.odb > $(FLOW_LOGS)/4_2_check_floorplan.log || \
+		{ cat $(FLOW_LOGS)/4_2_check_floorplan.log; exit 1; }
 	touch $@
 
 grt: $(FLOW_STAMPS)/grt.done
 $(FLOW_STAMPS)/grt.done: $(FLOW_STAMPS)/cts.done $(FLOW_STAMPS)/route.sum
 	rm -f $@
 	$(ORFS) do-5_1_grt
+	$(FLOOR_CHECK) $(FLOW_RESULTS)/5_1_grt.odb > $(FLOW_LOGS)/5_1_check_floorplan.log || \
+		{ cat $(FLOW_LOGS)/5_1_check_floorplan.log; exit 1; }
 	touch $@
 
 route: $(FLOW_STAMPS)/route.done

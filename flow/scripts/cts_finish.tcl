@@ -1,9 +1,13 @@
 # After the clock tree (POST_CTS_TCL, with SKIP_CTS_REPAIR_TIMING = 1):
+# 0. lift the pin-channel blockages of the tree's legalization (channels.tcl);
 # 1. clock each SRAM from the core_clk register tree through a buffer of its own;
 # 2. source the flow SDC again with ::clock_tree_built set, so that the port budgets count from the
 #    registers' mean clock arrival;
 # 3. order the scan chains by clock gate and leaf buffer (scan_restitch.tcl);
-# 4. repair setup and hold at both corners, then legalize.
+# 4. repair setup and hold at both corners, then legalize, and take any cell other than a buffer out
+#    of the SRAM pin channels.
+
+vbr_channel_release
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -90,7 +94,8 @@ set register_mean [expr {$total / $count}]
 # the corner as the cells do.
 # The SRAM then launches its read data early, which the read paths into the saturation and sine logic
 # need. Run 10 aimed at 30 ps early and the extracted SRAM clocks came 5 to 30 ps late, with the read
-# path of table 1 at +10.5 ps and every path into an SRAM at +230 ps or more at SS, so we aim at 100 ps.
+# path of table 1 at +10.5 ps and every path into an SRAM at +230 ps or more at SS. The lead is
+# VBR_SRAM_CLOCK_LEAD (flow/settings/cts.mk), 125 ps.
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set buffer_delay 35.0
 set wire_delay 0.6
@@ -162,6 +167,7 @@ set_placement_padding -global \
 detailed_placement
 check_placement -verbose
 source $::env(VBR_FLOW)/scripts/clock_sinks.tcl
+vbr_channel_clear
 global_connect
 estimate_parasitics -placement
 

@@ -6,6 +6,8 @@
 # - The SRAM clock pins are taken off core_clk before the tree is built. The builder would otherwise
 #   give them a macro tree of their own, balanced apart from the registers. cts_finish.tcl hangs each
 #   pin on the nearest leaf of the core_clk register tree once the tree is built.
+# - The SRAM pin channels are blocked for the tree's legalization (channels.tcl); cts_finish.tcl lifts
+#   the blockages ahead of its repair.
 
 source $::env(VBR_FLOW)/scripts/wire_rc.tcl
 
@@ -30,3 +32,6 @@ if {[llength $::vbr_sram_clock_pins] != 6} {
   utl::error FLW 962 "Expected 6 SRAM clock pins, found [llength $::vbr_sram_clock_pins]"
 }
 utl::info FLW 963 "Took [llength $::vbr_sram_clock_pins] SRAM clock pins off core_clk for the tree"
+
+source $::env(VBR_FLOW)/scripts/channels.tcl
+vbr_channel_hold

@@ -6,6 +6,10 @@ source $::env(VBR_FLOW)/scripts/wire_rc.tcl
 # Flops that the tree stage's repair and legalization moved away from their leaf buffer
 source $::env(VBR_FLOW)/scripts/clock_sinks.tcl
 
+# Cells that its legalization moved into an SRAM pin channel
+source $::env(VBR_FLOW)/scripts/channels.tcl
+vbr_channel_clear
+
 # Layer reserves for global routing. Run 7's first global route left 27 overflows beside the notch
 # corner and the SRAM row's corners at a flat 0.5, so runs 7 to 14 kept 0.25 on M2 and M3 and 0.15 on M4
 # to M7. Global routing then filled M2 to 50% and M3 to 41% of their tracks and left M7 at 4% (run 14),
