@@ -177,6 +177,7 @@ Clocks
 
 ``core_clk`` (1.111 ns) clocks the whole block except the host side of the register port, which runs on
 ``cfg_clk`` (5.0 ns). The two are asynchronous, and the block needs no phase relation between them.
+``cfg_clk`` may stop while no register-port request is open and neither reset pin is low.
 Both pins are on the south edge on M7, ``cfg_clk`` at x = 11.472 um and ``core_clk`` at x = 42.832 um.
 Each feeds a tree of LVT buffers inside the block. ``core_clk`` also reaches 40 clock gates and the six
 SRAM clock pins, each SRAM through a buffer of its own. Both clocks are constrained with a 50% duty
@@ -380,9 +381,13 @@ and the test patterns must allow for it.
 
 Shift runs both clocks at 10 ns (100 MHz) from the tester, with ``scan_en`` and ``scan_mode`` high.
 ``scan_en`` selects the scan input of every flop and opens every clock gate. ``scan_mode`` bypasses the
-reset synchronizers. Stuck-at capture runs both clocks at 10 ns with ``scan_en`` low and ``scan_mode``
-high: every flop takes its data input and every clock gate follows its functional enable. In functional
-operation both pins must be held low. The specification, section Modes, gives the three modes.
+reset synchronizers. Stuck-at capture runs at the same 10 ns with ``scan_en`` low and ``scan_mode`` high:
+every flop of the pulsed clock takes its data input and every clock gate follows its functional enable. A
+capture cycle pulses ``core_clk`` or ``cfg_clk``, never both, and the patterns must keep to that rule. The
+register port's crossing paths (the request bundle and toggle into the core, the read data and acknowledge
+back) have no hold margin for a capture edge of both clocks, since ``core_clk`` reaches its registers up to
+about 170 ps after ``cfg_clk`` reaches its own at FF, so the capture constraints give them no hold relation.
+In functional operation both pins must be held low. The specification, section Modes, gives the three modes.
 
 Sign-off times both tester modes at SS, TT and FF with every scan flop clocked (release 1.1, run 16):
 
@@ -498,7 +503,8 @@ These checks did not run, or ran in part:
      - Proved with ``scan_en`` and ``scan_mode`` low only, without the scan outputs. The scan flush of all
        eight chains covers the scan path.
    * - Scan capture
-     - A capture cycle (``scan_mode`` high, ``scan_en`` low) is neither constrained nor timed.
+     - Stuck-at capture is timed with one clock pulsed per capture cycle (section Scan). Capture at speed
+       is not timed.
    * - Cold corner
      - The kit has its slow corner at 100 C only. Cells that are slower at low temperature are not checked.
    * - Supply

@@ -77,6 +77,7 @@ Streams
 All four streams use the same valid/ready handshake. A beat transfers at a rising edge of ``core_clk`` at
 which valid and ready are both high. Once the engine raises ``net_out_valid`` or ``shaft_out_valid``, it holds
 the valid and the data until the beat transfers. The engine's ready outputs may fall and rise in any cycle.
+A source may lower its valid or change its data before the beat transfers, and only beats that transfer count.
 
 No machine number travels with a beat. Within a step the machines follow in ascending order, 0 to M-1, on
 every stream, and the next step starts again at machine 0. The k-th voltage beat and the k-th load torque
@@ -130,7 +131,8 @@ hold in the cycle before its first row:
 * a voltage beat and a load torque are waiting in the input buffers,
 * the network output queue has room for three beats and the shaft output queue for one.
 
-A register-port memory access delays a slot start by at most one cycle. Once started, a slot never stalls. Its results go into the output queues, so a slow consumer only delays the
+An output beat that transfers at the end of cycle c counts as room from cycle c+2. A register-port memory
+access never delays a slot start. Once started, a slot never stalls. Its results go into the output queues, so a slow consumer only delays the
 start of later slots. With every stream valid and ready, slots follow back to back and a step takes exactly
 M x S core cycles.
 
@@ -324,7 +326,8 @@ After a core reset the engine is stopped, with CTRL.RUN at 0. The host loads the
 every machine's state, including the conductance and history currents that the network solver used for its
 first solution, and then sets RUN.
 
-Setting RUN while the engine is stopped starts a prologue. The prologue is one slot of S cycles that forms
+Setting RUN while the engine is stopped starts a prologue. Its row 0 is in force two core cycles after the
+write's decode cycle, so a STATUS read made after the write's ack shows RUNNING = 1. The prologue is one slot of S cycles that forms
 the conductance of machine 0 for the coming step. It needs no beat, sends nothing and does not count as a
 step. Slot 0 (machine 0) follows as soon as its start conditions hold. STATUS.RUNNING is 1 from the start of
 the prologue.
@@ -375,8 +378,8 @@ falls too close to an edge). No input transfer happens while the core is in rese
 ``reg_ack`` is low from the fourth ``cfg_clk`` edge after either reset pin falls, and no ack comes until
 both domains are out of reset and a request has been carried out.
 
-A core reset that abandons a slot can leave the state words of the electrical machine and the refactor
-machine of that slot partly updated. The host reloads the state before the next start.
+A core reset that abandons a slot can leave the state words of the electrical machine of that slot partly
+updated. The host reloads the state before the next start.
 
 After a core reset the streams start over. The engine discards every beat it holds, so the rest of a
 machine whose beats were partly taken never comes, and the next start begins at machine 0 of a new step.
@@ -394,7 +397,8 @@ Scan and test modes
 
 In shift mode both clocks run at 10 ns from the tester, and ``scan_en`` and ``scan_mode`` are high. Every
 clock gate is then open and the reset synchronizers pass the pins straight through. Chains 0 to 6 hold the
-core domain flops and chain 7 the configuration domain flops.
+core domain flops and chain 7 the configuration domain flops. Shift and capture can change every memory
+word and STAGING, so the host reloads them after any use of the test modes.
 
 
 Requests that meet

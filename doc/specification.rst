@@ -736,8 +736,8 @@ func     ``core_clk`` 1.111 ns,           0, 0                   normal operatio
          ``cfg_clk`` 5.0 ns
 shift    both 10 ns from the tester       1, 1                   scan chains shift, every clock gate
                                                                  open, reset synchronizers bypassed
-capture  both 10 ns from the tester       0, 1                   stuck-at capture: flops take D, clock
-                                                                 gates follow their enables, reset
+capture  10 ns from the tester, one     0, 1                   stuck-at capture: flops take D, clock
+         clock per capture cycle                                 gates follow their enables, reset
                                                                  synchronizers bypassed
 =======  ===============================  =====================  ======================================
 
@@ -808,10 +808,14 @@ every port has margin.
 Threshold voltages
 ------------------
 
-Cells start as LVT. RVT is used where the slack allows and SLVT only on paths that LVT can't close, with
-SLVT held to at most 25% of all cells for the product's leakage budget. The kit has the slow corner only
-at 100 C. High-Vt cells at low supply can be slower when cold, so a cell moves to RVT only where its path
-keeps a margin for that.
+Synthesis maps to LVT, RVT and SLVT cells at the slow corner, with no order among them and no margin
+rule. The flops are LVT, and the clock trees use LVT buffers. The repairs after placement, after the tree
+and after global routing size cells among the same three. The ECO stage on the routed database moves the
+leaf buffer of each late clock branch, and that buffer's driver, to the next faster Vt, and does the same
+for the cells of setup paths within 10 ps of the period. SLVT is held to at most 25% of all cells for the
+product's leakage budget, as ``make figures`` measures. The kit has the slow corner only at 100 C, and no
+cold corner is checked, though high-Vt cells at low supply can be slower when cold (integration notes,
+section Estimates and open checks).
 
 
 Size and floorplan
@@ -942,14 +946,15 @@ FF, the 140 ``cfg_clk`` registers within 3.2 ps, and the slowest clock edge at a
 The SRAM clock pins are taken off the clock net before the tree is built, since the builder would give them
 a separate macro tree that it balances apart from the registers. Afterwards each macro gets a BUFx8 of its
 own, placed at the nearest cell of an inner tree net and driving the 30 to 85 um down to the clock pin at
-the foot of the macro. The net is chosen so that the macro clock aims at 100 ps before the register mean,
+the foot of the macro. The net is chosen so that the macro clock aims at 125 ps before the register mean
+(``VBR_SRAM_CLOCK_LEAD`` in ``flow/settings/cts.mk``),
 which gives the read paths into the saturation and sine logic more time. In run 12 eco the macro clocks
 arrive 61 ps before the mean at SS (265.3 against 326.3 ps) and 23 ps at FF. The write inputs have ample
 setup, and their hold is repaired like any other path.
 
 After the tree the flow SDC is sourced again with ``::clock_tree_built`` set, so that the port budgets count
 from the registers' mean arrival, and setup and hold are repaired at SS and FF together with margins of
-25 ps for setup and 20 ps for hold and ``scan_en`` free. Run 10 showed why: its flow read +0.7 ps setup
+25 ps for setup and 12 ps for hold and ``scan_en`` free. Run 10 showed why: its flow read +0.7 ps setup
 and +10.0 ps hold where sign-off's extraction read -26.8 ps and +2.3 ps.
 
 
