@@ -90,6 +90,30 @@ figures:
 	! $(VBR_ROOT)/scripts/check_figures $(FIGURES_UNREADABLE_CASE)/report.txt > $(FLOW_LOGS)/check_figures_unreadable.log
 	grep -qF -f $(FIGURES_UNREADABLE_CASE)/expected.txt $(FLOW_LOGS)/check_figures_unreadable.log
 
+# Capture-mode hold at the register port's crossing endpoints, at FF and SS, with the tester constraints'
+# two crossing hold exceptions kept and dropped (flow/scripts/report_crossing_hold.tcl); by default on
+# release 1.2's database with the flow's extraction. The failing case is a tester file without one of
+# the exceptions.
+CROSSING_DB   ?= $(METAL_RESULTS)/6_final.odb
+CROSSING_SPEF ?= $(METAL_RESULTS)/6_final.spef
+CROSSING_CASE  = $(VBR_ROOT)/tests/cases/crossing_hold_unmatched
+CROSSING_RUN   = $(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_crossing_hold.tcl \
+	VBR_CROSSING_DB=$(CROSSING_DB) VBR_CROSSING_SPEF=$(CROSSING_SPEF)
+.PHONY: crossing-hold
+crossing-hold:
+	rm -f $(FLOW_LOGS)/crossing_hold.txt
+	for corner in fast slow; do for exceptions in kept dropped; do \
+		$(CROSSING_RUN) RUN_LOG_NAME_STEM=crossing_hold_$${corner}_$$exceptions CORNERS=$$corner \
+			VBR_CROSSING_EXCEPTIONS=$$exceptions VBR_CROSSING_TESTER=$(VBR_ROOT)/constraints/vbr_engine.tester.sdc \
+			> /dev/null || exit 1; \
+		test $$(grep -c "^crossing_hold $$corner $$exceptions " $(FLOW_LOGS)/crossing_hold_$${corner}_$$exceptions.log) -eq 2; \
+		grep -h "^crossing_hold" $(FLOW_LOGS)/crossing_hold_$${corner}_$$exceptions.log >> $(FLOW_LOGS)/crossing_hold.txt; \
+	done; done
+	! $(CROSSING_RUN) RUN_LOG_NAME_STEM=crossing_hold_case CORNERS=fast VBR_CROSSING_EXCEPTIONS=kept \
+		VBR_CROSSING_TESTER=$(CROSSING_CASE)/vbr_engine.tester.sdc > /dev/null 2>&1
+	grep -qF -f $(CROSSING_CASE)/expected.txt $(FLOW_LOGS)/crossing_hold_case.log
+	cat $(FLOW_LOGS)/crossing_hold.txt
+
 # Timing ECO on the routed database, as the flow variant eco: Vt swaps with extracted parasitics,
 # which move no wire, then the final report and GDS again
 ECO_RESULTS = $(FLOW_BUILD)/results/asap7/vbr_engine/eco
