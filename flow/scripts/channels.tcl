@@ -25,7 +25,7 @@ proc vbr_channel_boxes {} {
     }
   }
   if {![llength $boxes]} {
-    utl::error FLW 980 "No SRAM found for the pin channels"
+    utl::error FLW 1040 "No SRAM found for the pin channels"
   }
   return $boxes
 }
@@ -80,13 +80,13 @@ proc vbr_channel_hold {} {
       }
     }
   }
-  utl::info FLW 981 "Pin channels blocked for the tree: [llength $boxes] channels,\
+  utl::info FLW 1041 "Pin channels blocked for legalization: [llength $boxes] channels,\
  [llength $::vbr_channel_fixed] cells in them fixed"
 }
 
 proc vbr_channel_release {} {
   if {![info exists ::vbr_channel_blockages]} {
-    utl::error FLW 982 "The pin channels were not blocked before the tree"
+    utl::error FLW 1042 "The pin channels were not blocked"
   }
   foreach blockage $::vbr_channel_blockages {
     odb::dbBlockage_destroy $blockage
@@ -94,7 +94,7 @@ proc vbr_channel_release {} {
   foreach inst $::vbr_channel_fixed {
     $inst setPlacementStatus PLACED
   }
-  utl::info FLW 983 "Pin channels released: [llength $::vbr_channel_blockages] blockages,\
+  utl::info FLW 1043 "Pin channels released: [llength $::vbr_channel_blockages] blockages,\
  [llength $::vbr_channel_fixed] cells placed again"
   unset ::vbr_channel_blockages ::vbr_channel_fixed
 }
@@ -107,7 +107,7 @@ proc vbr_channel_clear {} {
       lassign $pair inst macro
       set cell [$inst getBBox]
       $inst setLocation [$cell xMin] [expr {[[$macro getBBox] yMax] + $dbu / 2}]
-      utl::info FLW 985 "Moved [$inst getName] ([[$inst getMaster] getName]) out of the pin channel of\
+      utl::info FLW 1045 "Moved [$inst getName] ([[$inst getMaster] getName]) out of the pin channel of\
  [$macro getName]"
     }
     vbr_channel_hold
@@ -117,8 +117,8 @@ proc vbr_channel_clear {} {
   }
   set offenders [vbr_channel_offenders]
   if {[llength $offenders]} {
-    utl::error FLW 986 "[llength $offenders] cells still in the pin channels, first\
+    utl::error FLW 1046 "[llength $offenders] cells still in the pin channels, first\
  [[lindex $offenders 0 0] getName]"
   }
-  utl::info FLW 984 "Pin channels hold no other cell"
+  utl::info FLW 1044 "Pin channels hold no other cell"
 }

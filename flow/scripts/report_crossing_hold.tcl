@@ -16,7 +16,7 @@ read_db $::env(VBR_CROSSING_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set corner [string trim $::env(CORNERS)]
 if {[llength $corner] != 1} {
-  utl::error FLW 990 "One corner at a time, not '$corner'"
+  utl::error FLW 1050 "One corner at a time, not '$corner'"
 }
 read_spef $::env(VBR_CROSSING_SPEF)
 
@@ -41,11 +41,11 @@ foreach line [split $text "\n"] {
 }
 foreach exception $exceptions {
   if {![info exists found($exception)] || $found($exception) != 1} {
-    utl::error FLW 991 "The tester constraints do not hold '$exception' once"
+    utl::error FLW 1051 "The tester constraints do not hold '$exception' once"
   }
 }
 if {$mode ni {kept dropped}} {
-  utl::error FLW 992 "VBR_CROSSING_EXCEPTIONS is '$mode', not kept or dropped"
+  utl::error FLW 1052 "VBR_CROSSING_EXCEPTIONS is '$mode', not kept or dropped"
 }
 set copy $::env(OBJECTS_DIR)/crossing_hold_tester_$mode.sdc
 set channel [open $copy w]
@@ -75,14 +75,14 @@ set directions [list \
 foreach {direction from clock} $directions {
   set ends [crossing_endpoints $from $clock]
   if {![llength $ends]} {
-    utl::error FLW 993 "No $clock endpoint reached from the $direction startpoints"
+    utl::error FLW 1053 "No $clock endpoint reached from the $direction startpoints"
   }
   set worst ""
   set negative 0
   foreach pin $ends {
     set slack [get_property $pin slack_min]
     if {![string is double -strict $slack] || abs($slack) > 1e6} {
-      utl::error FLW 994 "No hold slack at [get_full_name $pin]"
+      utl::error FLW 1054 "No hold slack at [get_full_name $pin]"
     }
     if {$slack < 0} {
       incr negative
