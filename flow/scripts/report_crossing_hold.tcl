@@ -6,9 +6,10 @@
 #
 # The endpoints are the data pins that the request bundle and toggle reach on core_clk, and that the
 # read data and acknowledge toggle reach on cfg_clk. One summary line per direction:
-#   crossing_hold CORNER EXCEPTIONS DIRECTION endpoints N worst SLACK at PIN negative K
-# The script stops with an error where it can't measure: no endpoint, an unset slack, or a tester file
-# in which the two exceptions are not found once each.
+#   crossing_hold CORNER EXCEPTIONS DIRECTION endpoints N worst SLACK at PIN negative K untimed U
+# where U counts the endpoints that only the excepted paths reach (none may be left when the exceptions
+# are dropped). The script stops with an error where it can't measure: no endpoint, an unreadable slack,
+# no hold check at all, or a tester file in which the two exceptions are not found once each.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -54,19 +55,54 @@ close $channel
 read_sdc $::env(VBR_ROOT)/constraints/vbr_engine.capture.sdc
 read_sdc $copy
 
+# Register data pins of the clock that the cells' outputs reach through logic, found on the netlist
 proc crossing_endpoints {from clock} {
-  set reached {}
-  foreach pin [all_fanout -from [get_pins -of_objects $from -filter "direction == output"] \
-                 -endpoints_only -flat] {
-    dict set reached [get_full_name $pin] 1
-  }
-  set ends {}
+  set registers {}
   foreach pin [all_registers -clock $clock -data_pins] {
-    if {[dict exists $reached [get_full_name $pin]]} {
-      lappend ends $pin
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict set registers "[$inst getName]/[get_property $pin lib_pin_name]" $pin
+  }
+  set sequential {}
+  foreach cell [all_registers -cells] {
+    dict set sequential [[sta::sta_to_db_inst $cell] getName] 1
+  }
+  set queue {}
+  foreach cell $from {
+    foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
     }
   }
-  return $ends
+  set seen {}
+  set ends {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set key "[$inst getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $sequential [$inst getName]] || [[$inst getMaster] isBlock]} {
+        if {[dict exists $registers $key]} {
+          dict set ends $key [dict get $registers $key]
+        }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $ends]
 }
 
 set directions [list \
@@ -79,10 +115,20 @@ foreach {direction from clock} $directions {
   }
   set worst ""
   set negative 0
+  set untimed 0
   foreach pin $ends {
     set slack [get_property $pin slack_min]
-    if {![string is double -strict $slack] || abs($slack) > 1e6} {
-      utl::error FLW 1054 "No hold slack at [get_full_name $pin]"
+    if {![string is double -strict $slack]} {
+      utl::error FLW 1054 "Hold slack at [get_full_name $pin] reads '$slack'"
+    }
+    # An endpoint that only the excepted paths reach has no hold check while the exceptions stand;
+    # without them every endpoint must have one
+    if {abs($slack) > 1e6} {
+      if {$mode eq "dropped"} {
+        utl::error FLW 1054 "No hold slack at [get_full_name $pin]"
+      }
+      incr untimed
+      continue
     }
     if {$slack < 0} {
       incr negative
@@ -92,7 +138,10 @@ foreach {direction from clock} $directions {
       set worst_pin $pin
     }
   }
+  if {$worst eq ""} {
+    utl::error FLW 1054 "No hold check at any $clock endpoint of $direction"
+  }
   puts "crossing_hold $corner $mode $direction endpoints [llength $ends] worst [format %.1f $worst] at\
- [get_full_name $worst_pin] negative $negative"
+ [get_full_name $worst_pin] negative $negative untimed $untimed"
   report_checks -path_delay min -to $worst_pin -format full_clock_expanded -digits 1
 }
