@@ -130,8 +130,8 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sum
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	touch $@
 
-# Release 1.2 as a metal-only change of release 1.1's routed database (the ECO variant's), as the flow
-# variant metal: spare cells connected as flow/spare_change.list gives, the touched nets routed again, then
+# Release 1.2 as a metal-only change of the base layout's routed database (the ECO variant's, release
+# 1.1's RTL as this flow lays it out), as the flow variant metal: spare cells connected as flow/spare_change.list gives, the touched nets routed again, then
 # the final report and GDS. A routing marker on a held net stops the stage and names the net; it is then
 # routed again too, up to three more times, and metal/reroute.txt keeps the list that routed. The nets
 # of flow/spare_change.obstruct are held as obstructions, so that new wires keep corner spacing to them.

@@ -35,8 +35,8 @@ FLOW_ROUTE_INPUTS     = $(VBR_ROOT)/flow/settings/route.mk $(FLOW_SCRIPTS)/route
                         $(FLOW_SCRIPTS)/clock_sinks.tcl $(FLOW_SCRIPTS)/channels.tcl
 FLOW_FINAL_INPUTS     = $(VBR_ROOT)/flow/settings/final.mk $(FLOW_SCRIPTS)/final_setup.tcl
 
-# The base flow builds release 1.1's layout, which release 1.2 changes in metal only, so it synthesizes
-# release 1.1's RTL: rtl/ with flow/release_1_1.patch applied, held to release 1.1's file sums.
+# The base flow lays out release 1.1's RTL, and release 1.2 changes that layout in metal only, so it
+# synthesizes release 1.1's RTL: rtl/ with flow/release_1_1.patch applied, held to release 1.1's file sums.
 RELEASE_RTL_DIR = $(FLOW_BUILD)/release_1_1
 RELEASE_RTL     = $(addprefix $(RELEASE_RTL_DIR)/rtl/,$(notdir $(CURRENT_RTL)))
 CURRENT_RTL     = $(sort $(wildcard $(VBR_ROOT)/rtl/*.sv))

@@ -3,8 +3,8 @@ include = "signoff/vbr_engine.limits.toml"
 design = "design.json"
 patience = 4
 
-# Release 1.2: release 1.1's routed database with STATUS.SATURATED and CONFIG.REVISION made from spare
-# cells and new wires (the flow variant metal). Equivalence compares it with release 1.2's RTL synthesized
+# Release 1.2: the base layout's routed database (release 1.1's RTL as the flow lays it out, after the ECO)
+# with STATUS.SATURATED and CONFIG.REVISION made from spare cells and new wires (the flow variant metal). Equivalence compares it with release 1.2's RTL synthesized
 # alone.
 [files]
 synth = "build/flow/results/asap7/vbr_engine/metal/1_2_yosys.v"
@@ -17,7 +17,7 @@ keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", 
 # Sign-off holds the layers named here unchanged. The change itself needs M1 to M7 and V1 to V6 (13 masks):
 # new vias land on M1 pins, and the rerouted nets' old wires reached M7.
 layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.2 changes release 1.1's layout in metal only: spare cells are connected, and only the nets whose pins changed, and six in their way, are routed again"
+reason = "release 1.2 changes the base layout of release 1.1's RTL in metal only: spare cells are connected, and only the nets whose pins changed, and those listed in their way, are routed again"
 
 [[mode]]
 name = "func"
