@@ -1,15 +1,9 @@
-# Hold in the capture mode at the register port's crossing endpoints, with the tester constraints as
-# they stand (VBR_CROSSING_EXCEPTIONS = kept) or without their two crossing hold exceptions (dropped),
-# which is what a capture cycle that pulsed core_clk and cfg_clk together would have to meet.
-# Run through the flow's 'run' target with one corner loaded (CORNERS = fast or slow), since with
-# several corners in one session the fast corner's hold is read wrong.
+# Capture-mode hold at the register port's crossing endpoints
 #
-# The endpoints are the data pins that the request bundle and toggle reach on core_clk, and that the
-# read data and acknowledge toggle reach on cfg_clk. One summary line per direction:
-#   crossing_hold CORNER EXCEPTIONS DIRECTION endpoints N worst SLACK at PIN negative K untimed U
-# where U counts the endpoints that only the excepted paths reach (none may be left when the exceptions
-# are dropped). The script stops with an error where it can't measure: no endpoint, an unreadable slack,
-# no hold check at all, or a tester file in which the two exceptions are not found once each.
+# With VBR_CROSSING_EXCEPTIONS = dropped, the tester constraints' two crossing hold exceptions are left
+# out, which is what a capture cycle that pulsed both clocks would have to meet. Run with one corner
+# loaded, since with several the fast corner's hold reads wrong. An endpoint that only the excepted
+# paths reach counts as untimed while the exceptions stand.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
