@@ -92,7 +92,7 @@ figures:
 
 # Capture-mode hold at the register port's crossing endpoints, at FF and SS, with the tester constraints'
 # two crossing hold exceptions kept and dropped (flow/scripts/report_crossing_hold.tcl); by default on
-# release 1.2's database with the flow's extraction. The failing case is a tester file without one of
+# release 1.2's database with the flow's extraction (CROSSING_SPEF empty: global-route estimates). The failing case is a tester file without one of
 # the exceptions.
 CROSSING_DB   ?= $(METAL_RESULTS)/6_final.odb
 CROSSING_SPEF ?= $(METAL_RESULTS)/6_final.spef

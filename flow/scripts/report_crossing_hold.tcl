@@ -3,7 +3,8 @@
 # With VBR_CROSSING_EXCEPTIONS = dropped, the tester constraints' two crossing hold exceptions are left
 # out, which is what a capture cycle that pulsed both clocks would have to meet. Run with one corner
 # loaded, since with several the fast corner's hold reads wrong. An endpoint that only the excepted
-# paths reach counts as untimed while the exceptions stand.
+# paths reach counts as untimed while the exceptions stand. Without a SPEF, a global-routed database's
+# parasitics are estimated from its routes.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,7 +14,18 @@ set corner [string trim $::env(CORNERS)]
 if {[llength $corner] != 1} {
   utl::error FLW 1050 "One corner at a time, not '$corner'"
 }
-read_spef $::env(VBR_CROSSING_SPEF)
+# Extracted parasitics, or, for a database before detailed routing, those of its global routes
+set spef [string trim $::env(VBR_CROSSING_SPEF)]
+if {$spef ne ""} {
+  read_spef $spef
+  puts "crossing_parasitics $spef"
+} elseif {[grt::have_routes]} {
+  source $::env(VBR_ROOT)/flow/scripts/wire_rc.tcl
+  estimate_parasitics -global_routing
+  puts "crossing_parasitics estimated from global routing"
+} else {
+  utl::error FLW 1055 "No SPEF given and no global routes in $::env(VBR_CROSSING_DB)"
+}
 
 set mode $::env(VBR_CROSSING_EXCEPTIONS)
 set tester $::env(VBR_CROSSING_TESTER)
