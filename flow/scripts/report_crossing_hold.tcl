@@ -60,6 +60,7 @@ puts $channel [join $kept "\n"]
 close $channel
 read_sdc $::env(VBR_ROOT)/constraints/vbr_engine.capture.sdc
 read_sdc $copy
+set_propagated_clock [all_clocks]
 
 # Register data pins of the clock that the cells' outputs reach through logic, found on the netlist
 proc crossing_endpoints {from clock} {
