@@ -384,9 +384,11 @@ Shift runs both clocks at 10 ns (100 MHz) from the tester, with ``scan_en`` and 
 reset synchronizers. Stuck-at capture runs at the same 10 ns with ``scan_en`` low and ``scan_mode`` high:
 every flop of the pulsed clock takes its data input and every clock gate follows its functional enable. A
 capture cycle pulses ``core_clk`` or ``cfg_clk``, never both, and the patterns must keep to that rule. The
-register port's crossing paths (the request bundle and toggle into the core, the read data and acknowledge
-back) have no hold margin for a capture edge of both clocks, since ``core_clk`` reaches its registers up to
-about 170 ps after ``cfg_clk`` reaches its own at FF, so the capture constraints give them no hold relation.
+capture constraints therefore give the register port's crossing paths no hold relation. With both clocks
+pulsed, the 48 core flops that the request bundle and toggle reach would miss hold by up to 141.8 ps at FF
+(223.0 ps at SS), since ``core_clk`` reaches its registers well after ``cfg_clk`` reaches its own. The
+paths back to the configuration side would meet it (+42.8 ps at FF). These are run 22's figures on its
+global-route database (``make crossing-hold``).
 In functional operation both pins must be held low. The specification, section Modes, gives the three modes.
 
 Sign-off times both tester modes at SS, TT and FF with every scan flop clocked (release 1.1, run 16):

@@ -1,4 +1,4 @@
-Release 1.2: STATUS.SATURATED as a metal-only change (runs 18 to 21)
+Release 1.2: STATUS.SATURATED as a metal-only change (runs 18 to 22)
 ====================================================================
 
 Release 1.2 adds the sticky flag STATUS.SATURATED and CONFIG.REVISION = 1 (interface specification,
@@ -248,3 +248,81 @@ used spares before their own fault; they now read it.
 
 ``vbr_engine_metal.png`` (``make metal-image``) shows run 21's routed change: the used spares and the
 change's nets highlighted, the supply grid above M7 hidden.
+
+
+Run 22: the pin channels kept through the tree
+----------------------------------------------
+
+Run 21's own floorplan check failed on a clock gate in ``g_table[3]``'s pin channel, so release 1.2 was
+not signed off. Placement keeps the channels free, but it releases their blockages for the repair's pin
+buffers, and nothing held them through the tree's legalizations. The flow now blocks the channels for
+the tree's legalization, with the cells already in them fixed, and lifts the blockages ahead of the
+repair. After the repair's legalization, and again before global routing, any other cell in a channel
+is moved above its SRAM and legalized with the channels blocked (``flow/scripts/channels.tcl``). The tree
+and global-route stages end with the floorplan check.
+
+Run 22 is a clean build at 8 threads. Synthesis, floorplan and placement ran at 0ce0ae7, and ``make eco``
+at 969745d, whose placement inputs are the same. The channel steps found no cell to move, and the check
+passed on both databases:
+
+.. code-block:: text
+
+   [INFO FLW-1041] Pin channels blocked for legalization: 6 channels, 153 cells in them fixed
+   [INFO FLW-1043] Pin channels released: 6 blockages, 153 cells placed again
+   [INFO FLW-1044] Pin channels hold no other cell
+   check_floorplan: passed                      (4_cts.odb and 5_1_grt.odb)
+
+================================  =============================================
+Stage                             Run 22
+================================  =============================================
+tree and its repair               2 min 19 s, 471 hold buffers, setup +25.1 ps
+global route and its repair       no overflow, 728 hold buffers, setup +27.1 ps,
+                                  hold +12.0 ps, 49,135 cells, 572,484 um
+================================  =============================================
+
+Detailed routing then stalled where run 16's did, at the register file's clock gates. After the fourth
+pass the passes ran on about one core, each 12 to 17 minutes, and 156 of the 186 markers after pass 9
+lay in one spot (x 20 to 25 um, y 35 to 40 um):
+
+====  ========  ==========
+Pass  Markers   Wall
+====  ========  ==========
+0     25,117    19 min
+1     7,937     27 min
+2     6,775     23 min
+3     702       20 min
+4     286       15 min
+5     214       12 min
+6     213       13 min
+7     212       17 min
+8     186       15 min
+====  ========  ==========
+
+The run had not finished when these records were written, so no sign-off of it exists. Its layout
+differs from release 1.1's from the tree on, so a release 1.2 built on it changes every mask.
+
+Capture-mode hold at the register port
+--------------------------------------
+
+The tester constraints give the register port's crossing paths no hold relation. The reason they gave,
+that the far side waits for the synchronized toggle, holds only in ``func``. In capture every flop takes
+D at the capture edge whatever the toggles say. The exceptions now rest on the rule that a capture
+cycle pulses one clock, never both (integration notes, section Scan). The mend changes the reason, not
+the paths that the exceptions cover, so capture times these endpoints the same before and after it.
+``make crossing-hold`` reports them with the exceptions kept, and dropped, which is what a capture
+edge of both clocks would have to meet. Run 22's global-route database, parasitics estimated from its
+routes:
+
+======  ==================  ========================================  ========================================
+Corner  Endpoints           Exceptions kept (before and after)        Exceptions dropped (both clocks)
+======  ==================  ========================================  ========================================
+FF      48 on ``core_clk``  +38.0 ps at ``address_q[7]``, from its    -141.8 ps at ``address_q[6]``, from
+                            own feedback; 1 untimed (the request      ``held_address[6]``; all 48 missed
+                            synchronizer's first stage)
+FF      33 on ``cfg_clk``   +42.8 ps, 1 untimed                       +42.8 ps, none missed
+SS      48 on ``core_clk``  +87.0 ps, 1 untimed                       -223.0 ps at ``u_request_sync.meta``,
+                                                                      from ``request_toggle``; all 48 missed
+SS      33 on ``cfg_clk``   +97.1 ps, 1 untimed                       +97.1 ps, none missed
+======  ==================  ========================================  ========================================
+
+A first try of the script left the clocks ideal and found no miss. It now propagates them.

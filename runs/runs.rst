@@ -30,6 +30,7 @@ Run     RTL                        Stage reached            WNS (ps)  TNS    Hol
 20b     STATUS.SATURATED, 422a532  metal change, sign-off   +47.0     0      +9.5       0             41       58%   48,870, corner spacing only
 20c     STATUS.SATURATED, 422a532  metal change, stopped    n/a       n/a    n/a        0             n/a      58%   3 attempts, a held net in the way
 21      STATUS.SATURATED, 422a532  release 1.2, clean        +46.3     0      +9.5       0             0        58%   48,870, 46 nets as obstructions
+22      STATUS.SATURATED, 422a532  detailed route, running  +27.1     0      +12.0      0             not run  n/a   49,135 after global route
 ======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
 
 Up to run 6, WNS and hold are at placement with ideal clocks, hold the worst of SS and FF before the
@@ -60,6 +61,6 @@ Records:
 - ``spare_cells.rst``: runs 15 and 16, the spare-cell clusters.
 - ``clock_skew.rst``: runs 14 to 16, the sinks that set ``core_clk``'s skew and the steps that moved them.
 - ``scan_order.rst``: the chains in tree order, the hold margin and the hold buffers by load (runs 14 to 16).
-- ``release_1_2.rst``: runs 18 to 21, release 1.1 rebuilt from a clean checkout and the metal-only
-  change that adds STATUS.SATURATED, with its release run.
+- ``release_1_2.rst``: runs 18 to 22, release 1.1 rebuilt from a clean checkout, the metal-only
+  change that adds STATUS.SATURATED with its release run, and the pin channels kept through the tree.
 - ``mutants.rst``: mutation survivors and the tests that answered them.

@@ -6,6 +6,14 @@ returns the 3x3 interfacing conductance and the history currents for the next st
 machine's rotor fluxes, torque, speed and angle by the trapezoidal rule. It is one flat hard macro in ASAP7
 at 900 MHz with six SRAM macros and three multiply-accumulate lanes, carrying six machines per step.
 
+**Release 1.2 is not signed off.** The sign-off command passes on its database (run 21), but the
+project's floorplan check fails there, and `make signoff` with it: a clock gate stands in an SRAM pin
+channel. `signoff/pending` lists the miss. The flow now keeps the pin channels free through the clock
+tree, and its new layout (run 22) had not finished detailed routing when this was written, so no layout
+of it is signed off yet. Release 1.1 is the last release whose `make signoff` passed, though its
+layout has the same clock gate in the channel, since its own scripts did not check the final database's
+floorplan.
+
 ![Routed design, run 16](runs/vbr_engine_routed.png)
 
 The L-shaped block after routing (run 16, release 1.1): the SRAM row on the south
@@ -37,7 +45,7 @@ ended in
 SIGNOFF PASS (29 checks, none open) and renewed `runs/signoff.csv`, `make handoff` built the views from it,
 and `signoff run signoff/vbr_engine.toml --release` at 05fcbeb ended in SIGNOFF PASS, 30 checks passed and
 none open (lock 2 of 2, record 20 of 20, `frozen` 11 of 11), in `func`, `shift` and `capture` at SS, TT and
-FF. The block is signed off at release 1.2. Records:
+FF. The project's own floorplan check failed on run 21 (below), so release 1.2 is not signed off. Records:
 `runs/release_1_2.rst`, `runs/runs.rst`.
 
 | Figure (sign-off unless named) | Release 1.1 (run 16) | Release 1.2 (run 21) |
@@ -52,7 +60,7 @@ FF. The block is signed off at release 1.2. Records:
 | Power on the workload at TT (estimate) | 36.11 mW | 36.11 mW |
 | Change stage, wall | | 361 s at 8 threads, one attempt (439 s with its report and GDS) |
 | Build, wall | 9,182 s (flow to the ECO's GDS) | 8,212 s to the ECO's GDS, then 439 s for the change and 111 s for release 1.2's synthesis |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the command; not signed off, since `make check-floorplan-change` fails (1 cell in a pin channel, `signoff/pending`) |
 
 The four used spare flops (`spare_grid_37_dff`, `spare_grid_30_dff`, `spare_grid_48_dff`, the lane
 registers, and `spare_reg_port_65_dff`, the flag) are functional flops without scan and stay out of the
@@ -76,8 +84,15 @@ Open:
 - `make check-floorplan-change` fails on run 21, and `make signoff` with it: the clock gate
   `u_angle_unit.u_clock_gate.u_icg` sits in the pin channel of `g_table[3]`'s SRAM. It is release 1.1's
   placement (the check passes on the placed database and fails from the tree's database on), which a
-  metal-only change cannot move. The next new layout should keep the pin channels blocked through the
-  tree's legalization. The scan flush and `make figures` passed on run 21 when run alone.
+  metal-only change cannot move. The miss stands in `signoff/pending`. The scan flush and `make figures`
+  passed on run 21 when run alone.
+- The flow now blocks the pin channels for the tree's legalization and moves any other cell that a
+  later legalization puts in a channel above its SRAM (`flow/scripts/channels.tcl`), and the tree and
+  global-route stages end with the floorplan check. Run 22, a clean build with it, passed that check on
+  both databases (setup +27.1 ps and hold +12.0 ps after global routing, no overflow), but its detailed
+  routing still had 186 markers after 9 passes and 2 h 50 min, 156 of them in the register file's
+  clock-gate spot (x 20 to 25 um, y 35 to 40 um), when this was written (`runs/release_1_2.rst`). Its
+  layout differs from release 1.1's from the tree on, so release 1.2 built on it would change every mask.
 - In `frozen`, sign-off reads `layers` as the layers that must not change, so the configuration lists V7,
   M8, V8 and M9 and the 13 changed masks are given here and in the record, not in `layers`.
 - 4 more endpoints fall under the unchanged 21 exceptions (14,100 against 14,096), with 12 more timed
@@ -218,7 +233,9 @@ Checks that are skipped or limited:
 - The SRAMs have typical-only timing views, used at every corner with a 10% derate, so every figure on a
   path through an SRAM, and the power and IR drop, are estimates.
 - Capture at speed (launch on capture at 900 MHz) is not timed: the `capture` mode is stuck-at capture
-  at the tester's 100 MHz.
+  at the tester's 100 MHz, with one clock pulsed per capture cycle (integration notes, section Scan).
+  Pulsing both would miss hold at the 48 core flops behind the register port's request by up to
+  141.8 ps at FF (run 22's global-route database, `make crossing-hold`).
 - Release 1.0 (run 13) timed no SE pin in any mode and no data path with the tester's clocks, and its
   stage check's `check_setup` test read an empty report in every mode (`runs/scan_modes.rst`). Both are
   mended from release 1.0.1 on.
@@ -292,7 +309,10 @@ the spare cells), `make four-state`
 (Icarus, no control output unknown after reset) and `make check-modes` (the `shift` and `capture` constraints on the final database). Each of
 these own checks also runs a failing case of its own. `make handoff` then builds the hand-off views from
 release 1.2's final database and sign-off's run into `build/handoff/` (about 17 minutes at 4 threads), each with its
-check and a failing case. Other targets: `make hold-buffers` (hold buffers and their loads by class), `make place-report`, `make layout-image`,
+check and a failing case. The tree and global-route stages end with the floorplan check on their
+databases. Other targets: `make hold-buffers` (hold buffers and their loads by class), `make crossing-hold`
+(capture-mode hold at the register port's crossing endpoints, with the two crossing hold exceptions kept
+and dropped), `make place-report`, `make layout-image`,
 `make routed-image`, `make bench`, `make mutants`, `make coverage`.
 
 Required tools, all installed on the build machine: the `signoff` command (the project's sign-off; only
