@@ -736,7 +736,7 @@ func     ``core_clk`` 1.111 ns,           0, 0                   normal operatio
          ``cfg_clk`` 5.0 ns
 shift    both 10 ns from the tester       1, 1                   scan chains shift, every clock gate
                                                                  open, reset synchronizers bypassed
-capture  10 ns from the tester, one     0, 1                   stuck-at capture: flops take D, clock
+capture  10 ns from the tester, one       0, 1                   stuck-at capture: flops take D, clock
          clock per capture cycle                                 gates follow their enables, reset
                                                                  synchronizers bypassed
 =======  ===============================  =====================  ======================================
@@ -858,7 +858,9 @@ edge, flush with the core edge. Their pins are all on one vertical M4 edge, with
 for pin access and hold buffers (the SRAM inputs need about 50 ps of hold, several buffers each). In R0 the
 read data pins are in the bottom 18 um, so every macro is mirrored top to bottom (MX), which brings the read
 data up towards the logic and keeps the pins on the west side. Each macro with its channel takes 22.72 um.
-The channels are kept free of logic until detailed placement, when they are released for buffers.
+The channels hold only buffers, inverters, delay cells and taps. They are blocked through global
+placement and through the clock tree's legalization, and released for the repairs' pin buffers. Any other
+cell that a later legalization moves into a channel, up to global routing, is moved above its macro.
 
 ========  ====================  =================================  =============
 Order     Memory                Macro, distance from the east      Height (um)
