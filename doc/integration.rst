@@ -22,7 +22,10 @@ pins and the supply grid are those of run 16, and only M1 to M7 and V1 to V6 cha
 Spare cells). Its hand-off views are built from run 21. Its sign-off figures that these notes quote moved
 little: setup +46.3 ps at SS and hold +9.5 ps at FF, power 36.11 mW, the IR drop 0.86% (estimates), and
 the clock skew of ``core_clk`` 77.2 ps at SS (``make figures``). The per-port and per-clock tables below
-were not measured again on run 21.
+were not measured again on run 21. Release 1.2 is not signed off: the project's floorplan check finds the
+clock gate ``u_angle_unit.u_clock_gate.u_icg`` in the pin channel of ``g_table[3]``'s SRAM, where only
+buffers may stand. The gate was placed there by release 1.1's clock-tree stage, so run 16's layout has it
+too.
 
 
 Outline and keep-outs
