@@ -295,7 +295,9 @@ and `signoff run --early` on the placed database.
 
 `make signoff` runs outside CI (4 h 15 min in run 13 at 8 threads; run 16's flow took 2 h 33 min at 8). It builds everything from a clean checkout to release 1.2's GDS. The base flow (`make synth`,
 `floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, each saving its database under `build/flow`)
-builds release 1.1's layout, so it synthesizes release 1.1's RTL: `flow/flow.mk` copies `rtl/` to
+lays out release 1.1's RTL, which release 1.2 changes in metal only, so it synthesizes release 1.1's RTL.
+With the pin channels now kept through the tree, that layout is no longer release 1.1's own (run 22).
+`flow/flow.mk` copies `rtl/` to
 `build/flow/release_1_1/rtl`, applies `flow/release_1_1.patch` and checks the copy against release 1.1's file
 sums (`flow/release_1_1.sha1`), and the build stops if either fails. Both files are generated from release
 1.1's commit by `make release-patch`, which needs the repository's history; run it again whenever `rtl/`
