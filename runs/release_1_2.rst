@@ -298,7 +298,10 @@ Pass  Markers   Wall
 8     186       15 min
 ====  ========  ==========
 
-The run had not finished when these records were written, so no sign-off of it exists. Its layout
+The spot is crowded with clock cells. On the global-route database its 25 um2 hold 117 cells covering
+23.0 um2 (92%): 35 ``BUFx12`` tree buffers, the 27 ``ICGx1`` clock gates of the register file's words and
+their enable logic (20 ``OAI22x1``). The run had not finished when these records were written, so no
+sign-off of it exists. Its layout
 differs from release 1.1's from the tree on, so a release 1.2 built on it changes every mask.
 
 Capture-mode hold at the register port
