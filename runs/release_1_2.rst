@@ -281,7 +281,7 @@ global route and its repair       no overflow, 728 hold buffers, setup +27.1 ps,
 ================================  =============================================
 
 Detailed routing then stalled where run 16's did, at the register file's clock gates. After the fourth
-pass the passes ran on about one core, each 12 to 17 minutes, and 156 of the 186 markers after pass 9
+pass the passes ran on about one core, each 12 to 17 minutes, and 156 of the 186 markers after pass 8
 lay in one spot (x 20 to 25 um, y 35 to 40 um):
 
 ====  ========  ==========
@@ -296,7 +296,13 @@ Pass  Markers   Wall
 6     213       13 min
 7     212       17 min
 8     186       15 min
+9     183       16 min
+10    160       18 min
 ====  ========  ==========
+
+Run 16, with the same flow but for the channel steps, had 190 markers after its sixth pass and none after
+its 21st (``runs/routing_time.rst``). Run 17's padding of the clock cells cleared the same spot by the
+tenth pass but missed hold in ``shift`` at a clock gate's SE pin, and it was taken out of the flow.
 
 The spot is crowded with clock cells. On the global-route database its 25 um2 hold 117 cells covering
 23.0 um2 (92%): 35 ``BUFx12`` tree buffers, the 27 ``ICGx1`` clock gates of the register file's words and

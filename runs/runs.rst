@@ -30,7 +30,7 @@ Run     RTL                        Stage reached            WNS (ps)  TNS    Hol
 20b     STATUS.SATURATED, 422a532  metal change, sign-off   +47.0     0      +9.5       0             41       58%   48,870, corner spacing only
 20c     STATUS.SATURATED, 422a532  metal change, stopped    n/a       n/a    n/a        0             n/a      58%   3 attempts, a held net in the way
 21      STATUS.SATURATED, 422a532  release 1.2, clean        +46.3     0      +9.5       0             0        58%   48,870, 46 nets as obstructions
-22      STATUS.SATURATED, 422a532  detailed route, running  +27.1     0      +12.0      0             not run  n/a   49,135 after global route
+22      STATUS.SATURATED, 422a532  detailed route, stopped  +27.1     0      +12.0      0             not run  n/a   160 markers after pass 10
 ======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
 
 Up to run 6, WNS and hold are at placement with ideal clocks, hold the worst of SS and FF before the

@@ -90,7 +90,7 @@ Open:
   later legalization puts in a channel above its SRAM (`flow/scripts/channels.tcl`), and the tree and
   global-route stages end with the floorplan check. Run 22, a clean build with it, passed that check on
   both databases (setup +27.1 ps and hold +12.0 ps after global routing, no overflow), but its detailed
-  routing still had 186 markers after 9 passes and 2 h 50 min, 156 of them in the register file's
+  routing still had 160 markers after 11 passes and 3 h 20 min, most of them in the register file's
   clock-gate spot (x 20 to 25 um, y 35 to 40 um), when this was written (`runs/release_1_2.rst`). Its
   layout differs from release 1.1's from the tree on, so release 1.2 built on it would change every mask.
 - In `frozen`, sign-off reads `layers` as the layers that must not change, so the configuration lists V7,
