@@ -100,11 +100,19 @@ set_input_delay {*}$cfg_outside -min 0 -add_delay [get_ports scan_en]
 # scan_en has an arrival for each clock, and each SE pin is timed against its own clock. The other
 # clock's arrival (core_clk's at a configuration flop, cfg_clk's at a core flop) is a crossing between
 # unrelated clocks: bounded to one tester period without clock latency, with no hold relation. The
-# SE pins of each domain are found by query; only scan_en reaches them.
+# SE pins of each domain are found by query; only scan_en reaches them. A clock gate's SE pin ends a
+# clock-gating check, not a register data pin, so the gates are found by their cells and their domain by
+# the clock at their CLK pin.
 proc scan_enable_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -data_pins] {
     if {[get_property $pin lib_pin_name] eq "SE"} { lappend pins $pin }
+  }
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set gate_clock [get_property [get_pins -of_objects $gate -filter "lib_pin_name == CLK"] clocks]
+    if {[get_full_name $gate_clock] eq $clock} {
+      lappend pins [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+    }
   }
   return $pins
 }

@@ -27,12 +27,13 @@ FLOW_FLOORPLAN_INPUTS = $(VBR_ROOT)/flow/settings/floorplan.mk \
                           tapcell.tcl pdn.tcl check_stage.tcl)
 FLOW_PLACE_INPUTS     = $(VBR_ROOT)/flow/settings/placement.mk \
                         $(addprefix $(FLOW_SCRIPTS)/,wire_rc.tcl scan_stitch.tcl place_repair.tcl place_finish.tcl \
-                          place_global.tcl spare_cells.tcl)
+                          place_global.tcl spare_cells.tcl place_detail.tcl clock_padding.tcl)
 FLOW_CTS_INPUTS       = $(VBR_ROOT)/flow/settings/cts.mk \
                         $(addprefix $(FLOW_SCRIPTS)/,cts_plan.tcl cts_finish.tcl clock_sinks.tcl \
-                          scan_restitch.tcl channels.tcl)
+                          scan_restitch.tcl channels.tcl clock_padding.tcl)
 FLOW_ROUTE_INPUTS     = $(VBR_ROOT)/flow/settings/route.mk $(FLOW_SCRIPTS)/route_plan.tcl \
-                        $(FLOW_SCRIPTS)/clock_sinks.tcl $(FLOW_SCRIPTS)/channels.tcl
+                        $(FLOW_SCRIPTS)/clock_sinks.tcl $(FLOW_SCRIPTS)/channels.tcl \
+                        $(FLOW_SCRIPTS)/clock_padding.tcl
 FLOW_FINAL_INPUTS     = $(VBR_ROOT)/flow/settings/final.mk $(FLOW_SCRIPTS)/final_setup.tcl
 
 # The base flow lays out release 1.1's RTL, and release 1.2 changes that layout in metal only, so it

@@ -6,10 +6,12 @@
 # - The SRAM clock pins are taken off core_clk before the tree is built. The builder would otherwise
 #   give them a macro tree of their own, balanced apart from the registers. cts_finish.tcl hangs each
 #   pin on the nearest leaf of the core_clk register tree once the tree is built.
+# - Clock gates and tree buffers are padded in every legalization from here on (clock_padding.tcl).
 # - The SRAM pin channels are blocked for the tree's legalization (channels.tcl); cts_finish.tcl lifts
 #   the blockages ahead of its repair.
 
 source $::env(VBR_FLOW)/scripts/wire_rc.tcl
+source $::env(VBR_FLOW)/scripts/clock_padding.tcl
 
 set block [ord::get_db_block]
 set ::vbr_sram_clock_pins {}

@@ -3,6 +3,9 @@
 # Wire RC fitted to the extraction, for the estimates of the repair after routing
 source $::env(VBR_FLOW)/scripts/wire_rc.tcl
 
+# Padding of the clock gates and tree buffers, for the legalizations after the repair
+source $::env(VBR_FLOW)/scripts/clock_padding.tcl
+
 # Flops that the tree stage's repair and legalization moved away from their leaf buffer
 source $::env(VBR_FLOW)/scripts/clock_sinks.tcl
 

@@ -4,7 +4,7 @@ export PLACE_DENSITY          = 0.62
 # Wire RC fitted to the extraction, in every placement step that estimates parasitics
 export PRE_GLOBAL_PLACE_TCL   = $(VBR_FLOW)/scripts/wire_rc.tcl
 export PRE_RESIZE_TCL         = $(VBR_FLOW)/scripts/wire_rc.tcl
-export PRE_DETAIL_PLACE_TCL   = $(VBR_FLOW)/scripts/wire_rc.tcl
+export PRE_DETAIL_PLACE_TCL   = $(VBR_FLOW)/scripts/place_detail.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(VBR_FLOW)/scripts/place_global.tcl
@@ -25,3 +25,8 @@ export POST_DETAIL_PLACE_TCL  = $(VBR_FLOW)/scripts/place_finish.tcl
 # still reads up to 1.22 times low on slew and net capacitance, which 20% covers.
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
+# Padding in sites on each side of the clock gates and the tree's buffers, from detailed placement on
+# (flow/scripts/clock_padding.tcl)
+export VBR_CLOCK_GATE_PAD     = 18
+export VBR_CLOCK_BUFFER_PAD   = 4
+export VBR_CLOCK_PAD_BUFFERS  = $(CTS_BUF_LIST)
