@@ -36,13 +36,16 @@ FLOW_ROUTE_INPUTS     = $(VBR_ROOT)/flow/settings/route.mk $(FLOW_SCRIPTS)/route
                         $(FLOW_SCRIPTS)/clock_padding.tcl
 FLOW_FINAL_INPUTS     = $(VBR_ROOT)/flow/settings/final.mk $(FLOW_SCRIPTS)/final_setup.tcl
 
-# The base flow lays out release 1.1's RTL, and release 1.2 changes that layout in metal only, so it
-# synthesizes release 1.1's RTL: rtl/ with flow/release_1_1.patch applied, held to release 1.1's file sums.
+# The flow lays out the RTL of rtl/.
+CURRENT_RTL     = $(sort $(wildcard $(VBR_ROOT)/rtl/*.sv))
+VBR_RTL ?= $(CURRENT_RTL)
+export VBR_RTL
+
+# Release 1.1's RTL: rtl/ with flow/release_1_1.patch applied, held to release 1.1's file sums. The
+# metal-only change of release 1.2's first layout (commit 05fcbeb) laid it out as its base; no target of
+# the build needs it now.
 RELEASE_RTL_DIR = $(FLOW_BUILD)/release_1_1
 RELEASE_RTL     = $(addprefix $(RELEASE_RTL_DIR)/rtl/,$(notdir $(CURRENT_RTL)))
-CURRENT_RTL     = $(sort $(wildcard $(VBR_ROOT)/rtl/*.sv))
-VBR_RTL ?= $(RELEASE_RTL)
-export VBR_RTL
 
 $(FLOW_STAMPS)/release_rtl.done: $(CURRENT_RTL) $(VBR_ROOT)/flow/release_1_1.patch $(VBR_ROOT)/flow/release_1_1.sha1
 	rm -rf $@ $(RELEASE_RTL_DIR)
@@ -51,7 +54,6 @@ $(FLOW_STAMPS)/release_rtl.done: $(CURRENT_RTL) $(VBR_ROOT)/flow/release_1_1.pat
 	patch -s -p1 -d $(RELEASE_RTL_DIR) < $(VBR_ROOT)/flow/release_1_1.patch
 	cd $(RELEASE_RTL_DIR) && sha1sum --check --strict --quiet $(VBR_ROOT)/flow/release_1_1.sha1
 	touch $@
-$(FLOW_STAMPS)/synth.sum: $(FLOW_STAMPS)/release_rtl.done
 
 # The patch and the sums come from release 1.1's commit and need the repository's history
 RELEASE_COMMIT = 067a71b
