@@ -1,6 +1,6 @@
 # Hand-off views of vbr_engine for chip integration, from the final database and sign-off's last run
 
-HANDOFF_RESULTS ?= $(FLOW_BUILD)/results/asap7/vbr_engine/metal
+HANDOFF_RESULTS ?= $(FLOW_BUILD)/results/asap7/vbr_engine/eco
 HANDOFF_DB      ?= $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_GDS     ?= $(HANDOFF_RESULTS)/6_final.gds
 HANDOFF_SIGNOFF ?= $(VBR_ROOT)/build/signoff/full

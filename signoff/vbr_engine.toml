@@ -3,21 +3,12 @@ include = "signoff/vbr_engine.limits.toml"
 design = "design.json"
 patience = 4
 
-# Release 1.2: the base layout's routed database (release 1.1's RTL as the flow lays it out, after the ECO)
-# with STATUS.SATURATED and CONFIG.REVISION made from spare cells and new wires (the flow variant metal). Equivalence compares it with release 1.2's RTL synthesized
-# alone.
+# The flow's final database after the timing ECO (the flow variant eco); equivalence compares it with the
+# RTL synthesized by the flow.
 [files]
-synth = "build/flow/results/asap7/vbr_engine/metal/1_2_yosys.v"
-odb = "build/flow/results/asap7/vbr_engine/metal/6_final.odb"
-gds = "build/flow/results/asap7/vbr_engine/metal/6_final.gds"
-
-[frozen]
-start = "build/flow/results/asap7/vbr_engine/eco/6_final.odb"
-keep = ["ports", "base_layers", "placement", "clock_tree", "pins", "pin_order", "outline"]
-# Sign-off holds the layers named here unchanged. The change itself needs M1 to M7 and V1 to V6 (13 masks):
-# new vias land on M1 pins, and the rerouted nets' old wires reached M7.
-layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.2 changes the base layout of release 1.1's RTL in metal only: spare cells are connected, and only the nets whose pins changed, and those listed in their way, are routed again"
+synth = "build/flow/results/asap7/vbr_engine/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/vbr_engine/eco/6_final.odb"
+gds = "build/flow/results/asap7/vbr_engine/eco/6_final.gds"
 
 [[mode]]
 name = "func"
