@@ -188,7 +188,13 @@ Run 17 (padding in a full run)
 Run 17 is a clean rebuild at 0e3ba9e with the padding. Detailed routing took 4,648 s (77 min) at 8
 threads in 10 passes, the flow 1 h 37 min in all (run 16: 2 h 15 min and 2 h 33 min). Its whole sign-off
 run failed hold in ``shift`` at SS, TT and FF: ``scan_en`` into ``u_regfile.g_word[22].u_clock_gate.u_icg/SE``,
--12.7 ps at FF, five endpoints. ``scan_en`` is timed from the tester into the clock gates' SE pins, and
-the padding moved the register file's gates apart from where the flow's repair saw them; that path was not
-examined further in this run. The padding was taken out (09e31a0) and release 1.1 keeps run 16's layout,
+-12.7 ps at FF, five endpoints. The padding was taken out (09e31a0) and release 1.1 keeps run 16's layout,
 so detailed routing under an hour is not met: its best figure is run 17's 77 minutes.
+
+The cause was found later, on run 22's global-route database (commit 4af3f80): the tester constraints'
+query of SE pins took register data pins only, and a clock gate's SE pin ends a clock-gating check, so the
+gates' SE pins were timed for hold against ``cfg_clk``'s arrival of ``scan_en`` (about 60 ps at FF) while
+their clock comes from ``core_clk``'s tree (about 180 ps). The flow constraints except that arrival at
+every core pin, so no repair ever saw the path, and how close it came followed where the gates stood:
+-4.5 ps at FF on run 22 without padding. The gates' SE pins are now in the query, and against
+``core_clk``'s own arrival they meet hold with +171.7 ps there.

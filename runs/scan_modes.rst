@@ -86,8 +86,11 @@ capture  FF      +12.9           +13.4           not timed       +15.0
 The least shift hold is ``scan_en`` into the SE pin of a register-file word's clock gate
 (``u_regfile.g_word[15].u_clock_gate.u_icg/SE``, +5.3 ps at FF). The least data hold of the tester modes
 is an input port, ``shaft_in_data[29]`` into the shaft port's input buffer (+13.4 ps at FF). Setup in
-both tester modes is +893.9 ps at SS. No hold miss needed a flow change: the flow SDC already left
-``scan_en`` free, so the flow's hold repair saw these paths.
+both tester modes is +893.9 ps at SS. No hold miss needed a flow change here. The flow's hold repair
+did not see the clock-gate path, though: it is ``cfg_clk``'s arrival of ``scan_en`` at a ``core_clk``
+gate, which the flow constraints except, and which the tester constraints meant to except too but missed,
+since their query of SE pins took register data pins only (found and mended at commit 4af3f80;
+``runs/routing_time.rst``, run 17).
 
 ``make shift-timing``
 ---------------------
