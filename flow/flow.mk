@@ -27,7 +27,8 @@ FLOW_FLOORPLAN_INPUTS = $(VBR_ROOT)/flow/settings/floorplan.mk \
                           tapcell.tcl pdn.tcl check_stage.tcl)
 FLOW_PLACE_INPUTS     = $(VBR_ROOT)/flow/settings/placement.mk \
                         $(addprefix $(FLOW_SCRIPTS)/,wire_rc.tcl scan_stitch.tcl place_repair.tcl place_finish.tcl \
-                          place_global.tcl spare_cells.tcl place_detail.tcl clock_padding.tcl)
+                          place_global.tcl spare_cells.tcl place_detail.tcl clock_padding.tcl \
+                          channels.tcl)
 FLOW_CTS_INPUTS       = $(VBR_ROOT)/flow/settings/cts.mk \
                         $(addprefix $(FLOW_SCRIPTS)/,cts_plan.tcl cts_finish.tcl clock_sinks.tcl \
                           scan_restitch.tcl channels.tcl clock_padding.tcl)

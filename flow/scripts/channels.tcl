@@ -1,16 +1,12 @@
-# SRAM pin channels after placement: the strip of VBR_MACRO_CHANNEL um west of each SRAM, over the
-# SRAM's height, where its pins face. Only buffers, inverters, delay cells, taps, fill and decap may
-# stand there (the floorplan check's rule), so that the pin buffers and the hold repair of the SRAM
-# inputs find room. Placement keeps the channels free (macros.tcl, place_repair.tcl, place_finish.tcl);
-# the procedures here keep them free through the clock-tree stage and before global routing.
+# SRAM pin channels: the strip of VBR_MACRO_CHANNEL um west of each SRAM, over its height, where its pins
+# face. Only buffers, inverters, delay cells, taps, fill and decap may stand there (the floorplan check's
+# rule), so that the pin buffers and the hold repair of the SRAM inputs find room.
 #
-#   vbr_channel_hold     before the tree (PRE_CTS_TCL): block each channel for the tree's legalization,
-#                        and fix the cells already in it, so that legalization neither moves logic in
-#                        nor moves the pin buffers out
-#   vbr_channel_release  after the tree (POST_CTS_TCL): lift that, so that the repair's pin buffers can
-#                        go into the channels
-#   vbr_channel_clear    after a later legalization: move any other cell in a channel to the rows above
-#                        its SRAM and legalize it there with the channels blocked as for the tree, and
+#   vbr_channel_hold     before the tree (PRE_CTS_TCL): block the channels and fix the cells in them, so
+#                        that the tree's legalization neither moves logic in nor the pin buffers out
+#   vbr_channel_release  after the tree (POST_CTS_TCL): lift that, so that repair can buffer the pins
+#   vbr_channel_clear    after a legalization (placement, tree repair, before global routing): move any
+#                        other cell in a channel above its SRAM, legalize with the channels blocked, and
 #                        stop with an error if a channel still holds one
 
 # Channel boxes in database units: {macro xMin yMin xMax yMax}
