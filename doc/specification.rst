@@ -860,7 +860,8 @@ read data pins are in the bottom 18 um, so every macro is mirrored top to bottom
 data up towards the logic and keeps the pins on the west side. Each macro with its channel takes 22.72 um.
 The channels hold only buffers, inverters, delay cells and taps. They are blocked through global
 placement and through the clock tree's legalization, and released for the repairs' pin buffers. Any other
-cell that a later legalization moves into a channel, up to global routing, is moved above its macro.
+cell that a legalization moves into a channel (at the end of placement, after the tree's repair and before
+global routing) is moved above its macro and legalized there with the channels blocked.
 
 ========  ====================  =================================  =============
 Order     Memory                Macro, distance from the east      Height (um)
@@ -938,7 +939,10 @@ Clock tree
 Both clocks enter on the south edge, west of the macro row. Each gets one tree of large LVT buffers (BUFx12,
 BUFx8 and BUFx4) whose wires are estimated on M5. The 40 clock gates of ``core_clk`` sit on a branch of their
 own that the tree builder balances early, so that the registers behind a gate see about the same insertion
-delay as the free ones. Leaf clusters hold at most 12 sinks within 25 um. Repair and legalization move flops
+delay as the free ones. Leaf clusters hold at most 12 sinks within 25 um. Every legalization from detailed
+placement on keeps 18 free sites on each side of a clock gate and 4 beside a tree buffer: each register-file
+word's flops lie across the whole register file, so the 32 word gates and their root buffers would
+otherwise crowd one spot at its centre, where detailed routing spent hours. Repair and legalization move flops
 after the tree is built, so ``flow/scripts/clock_sinks.tcl`` moves any sink that ends up more than 20 um
 from its leaf onto a nearer leaf of the same branch and depth, or onto a copy of its leaf placed beside it,
 after the tree's repair and again before global routing. With extracted parasitics (run 12 eco) the 5,027
