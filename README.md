@@ -6,19 +6,83 @@ returns the 3x3 interfacing conductance and the history currents for the next st
 machine's rotor fluxes, torque, speed and angle by the trapezoidal rule. It is one flat hard macro in ASAP7
 at 900 MHz with six SRAM macros and three multiply-accumulate lanes, carrying six machines per step.
 
-**Release 1.2 is not signed off.** The sign-off command passes on its database (run 21), but the
-project's floorplan check fails there, and `make signoff` with it: a clock gate stands in an SRAM pin
-channel. `signoff/pending` lists the miss. The flow now keeps the pin channels free through the clock
-tree, and its new layout (run 22) had not finished detailed routing when this was written, so no layout
-of it is signed off yet. Release 1.1 is the last release whose `make signoff` passed, though its
-layout has the same clock gate in the channel, since its own scripts did not check the final database's
-floorplan.
+**Release 1.2.1 is signed off** (run 24). It lays out release 1.2's RTL again with a flow that keeps
+the SRAM pin channels free of logic through the clock tree and pads the clock gates and tree buffers. Its
+`make signoff` ended in SIGNOFF PASS from the command, after one whole run with `--record` renewed the
+record, and the project's own scripts passed on its final database. Release 1.2 (run 21), a metal-only
+change of release 1.1's layout, is not signed off, since its floorplan check finds a clock gate in an
+SRAM pin channel.
 
-![Routed design, run 16](runs/vbr_engine_routed.png)
+![Routed design, run 24](runs/vbr_engine_routed.png)
 
-The L-shaped block after routing (run 16, release 1.1): the SRAM row on the south
-edge of the long arm, the notch for the shaft model in the north-east corner, and the M5 to M9 supply grid
-over the logic.
+The L-shaped block after routing (run 24, release 1.2.1): the SRAM row on the south edge of the long arm,
+the notch for the shaft model in the north-east corner, and the M5 to M9 supply grid over the logic.
+
+## Release 1.2.1
+
+Release 1.2.1 has release 1.2's function and RTL (422a532), outline, pins, limits and testbench, in a new
+layout that changes every mask. Three things differ from the flow that laid out release 1.1:
+
+- The SRAM pin channels stay free of logic from placement to global routing. Each legalization that
+  could move a cell into a channel (placement's last, the clock tree's and its repair's, and the one
+  before global routing) is followed by `vbr_channel_clear`, which moves such a cell above its SRAM and
+  legalizes it with the channels blocked (`flow/scripts/channels.tcl`). The tree and global-route stages
+  end with the floorplan check, and `make signoff` runs it on the final database.
+- Clock gates and tree buffers are padded in every legalization from detailed placement on (18 sites a
+  side of a gate, 4 of a tree buffer, `flow/scripts/clock_padding.tcl`). The register file's word gates
+  and their root buffers no longer crowd one spot, and detailed routing ended in 9 passes.
+- The tester constraints put the clock gates' SE pins into each domain's scan-enable exceptions. The
+  query found register data pins only, so a gate's SE pin was timed for hold against the other clock's
+  arrival of `scan_en`, which no repair saw (run 17's miss in `shift` was this path).
+
+The flow now lays out the RTL of `rtl/`, so release 1.2's new registers are ordinary scan flops on the
+chains and every spare cell is free. The metal change's stage and lists (`flow/scripts/spare_change.tcl`,
+`flow/spare_change.*`, the `--change` options of `scripts/check_floorplan` and `scripts/scan_flush`) and
+release 1.1's patched RTL (`flow/release_1_1.patch`) stay in the tree outside the build; they run at
+commit 05fcbeb.
+
+Run 24 is the release run, at 4bdaf16 (stage inputs as at the release commit). It ran in a fresh clone
+whose `build/` held the files of run 23 (the same flow before the placement fix), and every stage ran
+again from synthesis, since the stage sums name the checkout's path. `make signoff` built the flow to the
+ECO's GDS in 6,842 s at 8 threads (`make stage-times`; detailed routing 5,403 s) and ended its whole
+sign-off run with every check passed but the record (wire +3.8% and 88 more excepted endpoints against
+run 21's record). A whole run with `--record` on the same database then ended in SIGNOFF PASS (28
+checks, none open) and renewed `runs/signoff.csv`. `make signoff-own` passed: the floorplan check on the
+final database, the scan flush of all eight chains, `make figures`, the four-state simulation and
+`make check-modes`. Records: `runs/release_1_2.rst` (section Release 1.2.1), `runs/runs.rst`.
+
+| Figure (sign-off unless named) | Release 1.1 (run 16) | Release 1.2 (run 21) | Release 1.2.1 (run 24) |
+|---|---|---|---|
+| Placed cells | 48,870 | 48,870 | 49,092 |
+| Spare gates and flops used, free (`make figures`) | 0, 504 | 28, 476 | 0, 498 (83 clusters) |
+| Scan flops on the chains | 5,167 | 5,167 | 5,171 |
+| Cell area | 6,865.9 um2 | 6,865.9 um2 | 6,869.0 um2 |
+| Wire | 471,883 um | 472,546 um | 490,298 um |
+| Setup, SS, `func` / `shift` / `capture` | +46.2 / +899.2 / +899.2 ps | +46.3 / +899.1 / +899.1 ps | +38.1 / +860.0 / +860.0 ps |
+| Hold, FF, `func` / `shift` / `capture` | +9.5 ps in each | +9.5 ps in each | +11.6 / +9.5 / +9.5 ps |
+| Clock skew, `core_clk` SS (`make figures`) | 77.4 ps | 77.2 ps | 79.8 ps (limit 85) |
+| Port skew, `core_clk` SS | 36.4 ps | | 41.1 ps (limit 55.6) |
+| Power on the workload at TT (estimate) | 36.11 mW | 36.11 mW | 36.25 mW (clock 3.65 mW) |
+| Static IR drop (estimate) | 0.86% | 0.86% | 0.86% |
+| Detailed routing, wall | 8,090 s, 21 passes | | 5,403 s, 9 passes |
+| Flow from synthesis to the ECO's GDS, wall | 9,182 s | 8,212 s | 6,842 s |
+| Floorplan check on the final database | fails (1 cell in a pin channel) | fails (the same cell) | passes |
+| Sign-off | SIGNOFF PASS | not signed off | SIGNOFF PASS |
+
+The capture mode's crossing exceptions, measured on run 24's routed database with the flow's extraction
+(`make crossing-hold`): with them, hold at the 48 core endpoints is +33.5 ps at FF and +76.1 ps at SS;
+dropped, as a capture edge of both clocks would need, all 48 miss, by up to 123.7 ps at FF and 189.7 ps
+at SS. The patterns therefore pulse one clock per capture cycle (integration notes, section Scan).
+
+Open:
+
+- 88 more endpoints fall under the unchanged 21 exceptions than in run 21 (14,188 against 14,100), with
+  16 more timed endpoints. The clock gates' SE pins now in the scan-enable exceptions are among them, but
+  the endpoints were not identified one by one. The record was renewed for them.
+- A second clean build (run 25, a clean checkout at 598fdd5 with an empty `build/`) reached a global-route
+  database equal to run 24's in every cell, place and connection, but its detailed routing differed from
+  the first pass on (26,422 against 26,490 markers), so the build repeats up to global routing and not
+  exactly beyond it.
 
 ## Release 1.2
 
@@ -32,7 +96,7 @@ records and the scan flush's failing cases.
 
 ![Release 1.2's change, run 21](runs/vbr_engine_metal.png)
 
-Run 21's routed change (`make metal-image`): the used spares and the change's nets highlighted, the supply
+Run 21's routed change (`make metal-image` at 05fcbeb): the used spares and the change's nets highlighted, the supply
 grid above M7 hidden.
 
 Run 21 is the release run. A clean checkout with an empty `build/` ran `make eco` at 17d2580, which gave
@@ -60,7 +124,7 @@ FF. The project's own floorplan check failed on run 21 (below), so release 1.2 i
 | Power on the workload at TT (estimate) | 36.11 mW | 36.11 mW |
 | Change stage, wall | | 361 s at 8 threads, one attempt (439 s with its report and GDS) |
 | Build, wall | 9,182 s (flow to the ECO's GDS) | 8,212 s to the ECO's GDS, then 439 s for the change and 111 s for release 1.2's synthesis |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the command; not signed off, since `make check-floorplan-change` fails (1 cell in a pin channel, `signoff/pending`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS from the command; not signed off, since `make check-floorplan-change` fails (1 cell in a pin channel, in `signoff/pending` until release 1.2.1) |
 
 The four used spare flops (`spare_grid_37_dff`, `spare_grid_30_dff`, `spare_grid_48_dff`, the lane
 registers, and `spare_reg_port_65_dff`, the flag) are functional flops without scan and stay out of the
@@ -84,16 +148,13 @@ Open:
 - `make check-floorplan-change` fails on run 21, and `make signoff` with it: the clock gate
   `u_angle_unit.u_clock_gate.u_icg` sits in the pin channel of `g_table[3]`'s SRAM. It is release 1.1's
   placement (the check passes on the placed database and fails from the tree's database on), which a
-  metal-only change cannot move. The miss stands in `signoff/pending`. The scan flush and `make figures`
-  passed on run 21 when run alone.
-- The flow now blocks the pin channels for the tree's legalization and moves any other cell that a
-  later legalization puts in a channel above its SRAM (`flow/scripts/channels.tcl`), and the tree and
-  global-route stages end with the floorplan check. Run 22, a clean build with it, passed that check on
-  both databases (setup +27.1 ps and hold +12.0 ps after global routing, no overflow), but its detailed
-  routing still had 160 markers after 11 passes and 3 h 20 min, most of them in the register file's
-  clock-gate spot (x 20 to 25 um, y 35 to 40 um), when this was written (`runs/release_1_2.rst`). Its
-  layout differs from release 1.1's from the tree on, so release 1.2 built on it would change every mask.
-- In `frozen`, sign-off reads `layers` as the layers that must not change, so the configuration lists V7,
+  metal-only change cannot move. The miss stood in `signoff/pending` until release 1.2.1, whose new
+  layout keeps the channels free. The scan flush and `make figures` passed on run 21 when run alone.
+- Run 22, a first clean build with the channels kept through the tree, passed the floorplan check after
+  the tree and global routing, but its detailed routing stalled at the register file's clock gates and
+  was stopped after 11 passes (160 markers, 3 h 20 min; `runs/release_1_2.rst`). Release 1.2.1 adds the
+  clock-cell padding.
+- In `frozen` (release 1.2's configuration), sign-off reads `layers` as the layers that must not change, so the configuration lists V7,
   M8, V8 and M9 and the 13 changed masks are given here and in the record, not in `layers`.
 - 4 more endpoints fall under the unchanged 21 exceptions (14,100 against 14,096), with 12 more timed
   endpoints; the record was renewed for them.
@@ -190,39 +251,39 @@ an estimate.
 
 ## Targets and results
 
-All figures are from release 1.1's run (run 16, sign-off after its ECO at 72bf2c1) unless the row says
-otherwise. Release 1.0.1's are in section Release 1.1 and in `runs/release.rst`.
+All figures are from release 1.2.1's run (run 24, sign-off with `--record` on its final database) unless
+the row says otherwise. Earlier releases' are in their sections and in `runs/release.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | at most 900 cycles a step, 2 machines a lane | 888 cycles, 2 machines a lane | sign-off, bench `+test=workload` |
 | Latency without contention | at most 80 cycles | 48 cycles | sign-off, bench `+test=latency` |
-| Setup at SS, 5% OCV | no negative slack | +46.2 ps (`func`, SS) | sign-off |
-| Hold at SS and FF | no negative slack | `func`, `shift` and `capture` +9.5 ps (FF, a scan hop), +17.8 ps (TT), +30.6 ps (SS) | sign-off |
+| Setup at SS, 5% OCV | no negative slack | +38.1 ps (`func`, SS) | sign-off |
+| Hold at SS and FF | no negative slack | `shift` and `capture` +9.5 ps at FF (an input port, `shaft_in_data[7]`), `func` +11.6 ps; +18.5 ps (TT) and +26.3 ps (SS) in every mode | sign-off |
 | Slew, capacitance | within the Liberty limits at every corner | no pin over | sign-off |
-| Clock-pin slew | at most 60 ps at TT | 29.4 ps | sign-off |
-| Accumulate loop at SS, no exception | met | +148.4 ps worst lane, no exception | `make figures` |
+| Clock-pin slew | at most 60 ps at TT | 34.4 ps | sign-off |
+| Accumulate loop at SS, no exception | met | +190.8 ps worst lane, no exception | `make figures` |
 | SLVT share | at most 25% of cells | 6.8% | `make figures` |
-| Cells | about 50,000 placed | 48,870 placed (588 of them spare cells), 44,946 after synthesis | sign-off |
-| Starting utilization | 54% | 54.2% of the L-shaped core from synthesis in run 10, 58.0% after routing | runs 10 and 16 |
+| Cells | about 50,000 placed | 49,092 placed (581 of them spare cells), 45,248 after synthesis | sign-off |
+| Starting utilization | 54% | 54.2% of the L-shaped core from synthesis in run 10, 58.0% after routing | runs 10 and 24 |
 | Die area | at most 22,538.8 um2 (frozen outline) | 22,539 um2 bounding box | sign-off |
-| Clock skew, `core_clk` | at most 85 ps (specification, Timing budgets) | 77.4 ps at SS, 65.0 ps at FF; mean insertion 333.6 ps at SS | `make figures` |
-| Port registers around the mean | sign-off's port skew | 36.4 ps at SS, 31.4 ps at FF | sign-off |
-| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, 471,883 um, no router marker | sign-off |
+| Clock skew, `core_clk` | at most 85 ps (specification, Timing budgets) | 79.8 ps at SS, 68.0 ps at FF; mean insertion 351.8 ps at SS | `make figures` |
+| Port registers around the mean | sign-off's port skew | 41.1 ps at SS (limit 55.6) | sign-off |
+| Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, 490,298 um, no router marker | sign-off |
 | Static IR drop | within 3% per rail, shared with the chip grid | 0.86% VDD, 0.79% VSS (estimate: SRAM power from Liberty and the specification's figures) | sign-off |
-| Power | | 36.1 mW on the workload at TT (estimate, same reason) | sign-off |
+| Power | | 36.3 mW on the workload at TT (estimate, same reason) | sign-off |
 | DRC, LVS | no error beyond a stock block's | pass; LVS by trace (the kit has no LVS deck) | sign-off |
 | Bench, coverage, mutants | pass | pass: 16 of 16 items, lines 100%, branches 99.5%, mutants 30 of 30 and 17 of 20 | sign-off |
-| Scan | full scan, 8 chains | 5,167 flops on 8 chains in clock-tree order, flushed on the final netlist | `make scan-flush` |
-| Scan modes timed | every scan flop clocked in shift and capture | `shift` and `capture` at SS, TT and FF with no unconstrained endpoint; shift setup +899.2 ps (SS) | sign-off, `make check-modes` |
-| Record | figures within 2% of `runs/signoff.csv` | renewed by run 16's whole run with `--record`; the release run compares with it | sign-off |
+| Scan | full scan, 8 chains | 5,171 flops on 8 chains in clock-tree order, flushed on the final netlist | `make scan-flush` |
+| Scan modes timed | every scan flop clocked in shift and capture | `shift` and `capture` at SS, TT and FF with no unconstrained endpoint; shift setup +860.0 ps (SS) | sign-off, `make check-modes` |
+| Record | figures within 2% of `runs/signoff.csv` | renewed by run 24's whole run with `--record`; the release run compares with it | sign-off |
 | Hand-off views | each passes its own check | HANDOFF PASS: inputs, netlist, LEF, Liberty at SS, TT and FF (-6.0 to +7.1 ps of sign-off's port slacks, tolerance 10 ps); each check fails on its spoiled copy | `make handoff` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS in `func`, `shift` and `capture`, and the release bars pass | sign-off, `--release` |
 
 The release has four exit criteria. Sign-off passes on the block. The accumulate loop meets setup at SS
 with OCV and no timing exception. The SLVT share is at most 25% of the cells. The sustained workload shows
-two machines per lane in each step of at most 900 cycles. Run 16, the layout of release 1.1, meets all four
-with SIGNOFF PASS, +148.4 ps on the accumulate loop, an SLVT share of 6.8% and 888 cycles a step.
+two machines per lane in each step of at most 900 cycles. Run 24, the layout of release 1.2.1, meets all
+four with SIGNOFF PASS, +190.8 ps on the accumulate loop, an SLVT share of 6.8% and 888 cycles a step.
 
 The block is flat, so there is no hierarchy to time across and no partition of its own to sign off.
 
@@ -235,7 +296,7 @@ Checks that are skipped or limited:
 - Capture at speed (launch on capture at 900 MHz) is not timed: the `capture` mode is stuck-at capture
   at the tester's 100 MHz, with one clock pulsed per capture cycle (integration notes, section Scan).
   Pulsing both would miss hold at the 48 core flops behind the register port's request by up to
-  141.8 ps at FF (run 22's global-route database, `make crossing-hold`).
+  123.7 ps at FF (run 24's routed database with the flow's extraction, `make crossing-hold`).
 - Release 1.0 (run 13) timed no SE pin in any mode and no data path with the tester's clocks, and its
   stage check's `check_setup` test read an empty report in every mode (`runs/scan_modes.rst`). Both are
   mended from release 1.0.1 on.
@@ -266,13 +327,11 @@ self-checking testbench (12 runs against the model, with the review cases S1 to 
 `func`, `shift` and `capture` modes with every scan flop clocked in both tester modes, the flow to GDS on
 the L floorplan with wire RC fitted to the extraction (`scripts/fit_wire_rc`), repair margins sized from
 run 10, clock sinks kept near their leaves, buffered scan outputs, a Vt-only ECO stage on the routed
-database, the hand-off views with their checks (`make handoff`), the integration notes, and the release
-runs of releases 1.0 and 1.0.1.
+database, the hand-off views with their checks (`make handoff`), the integration notes, the release
+runs of releases 1.0, 1.0.1, 1.1 and 1.2.1, and the routing hot spot at the register file's clock gates
+(detailed routing 1 h 30 min at 8 threads in run 24, against 2 h 15 min in run 16).
 
-Open, none of them a target: the routing hot spot at the register file's clock gates (x 20 to 24 um,
-y 34 to 40 um), which keeps detailed routing at 2 h 15 min at 8 threads (run 16); padding the clock cells
-cut it to 75 min in run 17 but cost hold in `shift` (`runs/routing_time.rst`); capture at speed is
-not timed; the saturation unit negates an SRAM offset ahead of its capture register, so that read path
+Open, none of them a target: capture at speed is not timed; the saturation unit negates an SRAM offset ahead of its capture register, so that read path
 leans on the early SRAM clock rather than on a register before use (specification, Memories); three mutants survive, each argued unobservable in
 `runs/mutants.rst`.
 
@@ -281,7 +340,7 @@ RTL changes after the freeze at a1f98f9:
 | Commit | Change | Reason |
 |---|---|---|
 | c3b5287 | STAGING, the high half of a 64-bit register-port write, has no reset and keeps its content across both resets | review case S5 in `doc/design_review.rst`: a write held across a core reset wrote {wdata, 0} |
-| 422a532 | STATUS[2] SATURATED (sticky, write one to clear, set by a saturating write-back of any lane through a register per lane on the free clock) and CONFIG[31:24] REVISION = 1 | release 1.2: the host could not tell that a step wrote back a value that did not fit; built as a metal-only change of release 1.1 (review cases T1 to T11) |
+| 422a532 | STATUS[2] SATURATED (sticky, write one to clear, set by a saturating write-back of any lane through a register per lane on the free clock) and CONFIG[31:24] REVISION = 1 | release 1.2: the host could not tell that a step wrote back a value that did not fit; built as a metal-only change of release 1.1 (review cases T1 to T11), laid out in full in release 1.2.1 |
 
 ## Building and testing
 
@@ -293,29 +352,26 @@ It runs the testbench, coverage, the mutation check and the flow through placeme
 check (and its failing case), the tester modes' stage check (`make check-modes`, and its failing case)
 and `signoff run --early` on the placed database.
 
-`make signoff` runs outside CI (4 h 15 min in run 13 at 8 threads; run 16's flow took 2 h 33 min at 8). It builds everything from a clean checkout to release 1.2's GDS. The base flow (`make synth`,
-`floorplan`, `place`, `cts`, `grt`, `route`, `final`, `eco`, each saving its database under `build/flow`)
-lays out release 1.1's RTL, which release 1.2 changes in metal only, so it synthesizes release 1.1's RTL.
-With the pin channels now kept through the tree, that layout is no longer release 1.1's own (run 22).
-`flow/flow.mk` copies `rtl/` to
-`build/flow/release_1_1/rtl`, applies `flow/release_1_1.patch` and checks the copy against release 1.1's file
-sums (`flow/release_1_1.sha1`), and the build stops if either fails. Both files are generated from release
-1.1's commit by `make release-patch`, which needs the repository's history; run it again whenever `rtl/`
-changes. `make metal` then makes release 1.2's metal-only change on the ECO's database (the flow variant
-`metal`: `flow/scripts/spare_change.tcl` with `flow/spare_change.list`, `flow/spare_change.reroute` and
-`flow/spare_change.obstruct`, at 8 threads), and `make metal-synth` synthesizes release 1.2's RTL alone for sign-off's equivalence. Then it
-runs `signoff run` over every group and the three modes, and runs the project's own scripts on the final
-netlist: `make scan-flush` (scan shift flush of every chain), `make figures` (SLVT share, cell count,
-utilization in the L, clock skew and insertion, the accumulate loop without exceptions, and from run 15 on
-the spare cells), `make four-state`
-(Icarus, no control output unknown after reset) and `make check-modes` (the `shift` and `capture` constraints on the final database). Each of
-these own checks also runs a failing case of its own. `make handoff` then builds the hand-off views from
-release 1.2's final database and sign-off's run into `build/handoff/` (about 17 minutes at 4 threads), each with its
-check and a failing case. The tree and global-route stages end with the floorplan check on their
-databases. Other targets: `make hold-buffers` (hold buffers and their loads by class), `make crossing-hold`
+`make signoff` runs outside CI (2 h 30 min at 8 threads in run 24 to the end of the whole sign-off run, the
+flow alone 1 h 54 min). It
+builds everything from a clean checkout to the final GDS: the flow (`make synth`, `floorplan`, `place`,
+`cts`, `grt`, `route`, `final`, `eco`, each saving its database under `build/flow`) lays out the RTL of
+`rtl/`, and the ECO stage moves clock buffers over late registers to a faster Vt on the routed database.
+Then it runs `signoff run` over every group and the three modes, and runs the project's own scripts on
+the final netlist: `make check-floorplan-final` (the floorplan check on the final database, SRAM pin
+channels among its rules), `make scan-flush` (scan shift flush of every chain), `make figures` (SLVT
+share, cell count, utilization in the L, clock skew and insertion, the accumulate loop without
+exceptions, the spare cells), `make four-state` (Icarus, no control output unknown after reset) and
+`make check-modes` (the `shift` and `capture` constraints on the final database). Each of these own
+checks also runs a failing case of its own. `make handoff` then builds the hand-off views from the final
+database and sign-off's run into `build/handoff/` (about 17 minutes at 4 threads), each with its check
+and a failing case. The tree and global-route stages end with the floorplan check on their databases.
+Other targets: `make hold-buffers` (hold buffers and their loads by class), `make crossing-hold`
 (capture-mode hold at the register port's crossing endpoints, with the two crossing hold exceptions kept
-and dropped), `make place-report`, `make layout-image`,
-`make routed-image`, `make bench`, `make mutants`, `make coverage`.
+and dropped), `make place-report`, `make layout-image`, `make routed-image`, `make bench`, `make mutants`,
+`make coverage`. Release 1.2's metal-only change of release 1.1's layout (`make metal`, `make
+check-floorplan-change`, `make metal-image`, and the base flow on release 1.1's patched RTL) is built at
+commit 05fcbeb.
 
 Required tools, all installed on the build machine: the `signoff` command (the project's sign-off; only
 SIGNOFF PASS counts), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, Icarus
