@@ -1,5 +1,5 @@
-Release 1.2: STATUS.SATURATED as a metal-only change (runs 18 to 22)
-====================================================================
+Releases 1.2 and 1.2.1: STATUS.SATURATED (runs 18 to 25)
+========================================================
 
 Release 1.2 adds the sticky flag STATUS.SATURATED and CONFIG.REVISION = 1 (interface specification,
 sections Register map and Saturation flag) to release 1.1's routed database, using spare cells and new
@@ -306,9 +306,103 @@ tenth pass but missed hold in ``shift`` at a clock gate's SE pin, and it was tak
 
 The spot is crowded with clock cells. On the global-route database its 25 um2 hold 117 cells covering
 23.0 um2 (92%): 35 ``BUFx12`` tree buffers, the 27 ``ICGx1`` clock gates of the register file's words and
-their enable logic (20 ``OAI22x1``). The run had not finished when these records were written, so no
-sign-off of it exists. Its layout
-differs from release 1.1's from the tree on, so a release 1.2 built on it changes every mask.
+their enable logic (20 ``OAI22x1``). The run was stopped after pass 10, so no sign-off of it exists.
+
+Release 1.2.1: release 1.2's RTL laid out again (runs 23 to 25)
+-------------------------------------------------------------------
+
+A layout with the channel steps changes every mask, so release 1.2.1 lays out release 1.2's RTL itself
+(the flow's synthesis now reads ``rtl/``) and drops the metal change. Two more fixes went in first.
+
+The padding of the clock gates and tree buffers (run 17) came back, after the cause of run 17's miss was
+found on run 22's global-route database. The tester constraints collect each domain's SE pins with
+``all_registers -data_pins``, which leaves out a clock gate's SE pin, since it ends a clock-gating check.
+The gates' SE pins were therefore timed for hold against ``cfg_clk``'s arrival of ``scan_en``, about
+120 ps before their own clock, and no repair saw that path, because the flow constraints except it:
+
+.. code-block:: text
+
+   Startpoint: scan_en (input port clocked by cfg_clk)
+   Endpoint: u_regfile.g_word[15].u_clock_gate.u_icg (rising clock gating-check end-point clocked by core_clk)
+     60.4   u_cfg_bridge.held_wdata[11]$_DFFE_PP_/CLK   (the input delay's reference pin)
+    173.7   data arrival time
+    178.1   data required time   (clock at the gate 184.7 ps, uncertainty 8.0, hold -14.6)
+     -4.5   slack (VIOLATED)     (run 22, global route, FF)
+
+With the gates' SE pins in the query (commit 4af3f80) the worst shift hold on that database is +11.0 ps
+and the gates meet ``core_clk``'s own arrival with +171.7 ps.
+
+Run 23 (clean build at 1fa8fa1, 8 threads) passed the floorplan check after the tree and global routing,
+but CI's placement at 6 threads failed ``make check-floorplan``: ``_69163_`` (a ``NAND2x1``) stood in
+``g_table[3]``'s pin channel. With the padding, the legalization at placement's end moved logic back into a
+channel, since placement cleared the channels with them open. Placement now ends with ``vbr_channel_clear``,
+which legalizes with the channels blocked (4bdaf16). Run 23 was stopped in detailed routing (27,646
+markers after pass 0), and its hot-spot window held 14.0 um2 of cells in 25 um2 with 18 ``BUFx12`` and 14
+gates, against run 22's 23.0 um2 with 35 and 27.
+
+Run 24 ran ``make place check-floorplan`` and ``make signoff`` at 4bdaf16 and 8 threads in a fresh clone
+whose ``build/`` held run 23's files. The stage sums name the checkout's path, so every stage ran again
+from synthesis. Placement's clearance moved six cells out of the channels, and the check passed on the
+placed, tree, global-route and final databases.
+
+================================  =============================================
+Stage                             Run 24
+================================  =============================================
+placement                         5,171 scan flops, 6 cells moved out of the pin
+                                  channels
+tree and its repair               2 min 51 s, 445 hold buffers
+global route and its repair       no overflow, 554 hold buffers, setup +27.3 ps,
+                                  hold +12.0 ps
+detailed route                    5,403 s at 8 threads, 9 passes, no marker
+ECO                               0 cells changed (latest port register 35.2 ps
+                                  after the mean)
+flow to the ECO's GDS             6,842 s (``make stage-times``)
+================================  =============================================
+
+====  ========  ====  ========
+Pass  Markers   Pass  Markers
+====  ========  ====  ========
+0     26,490    5     13
+1     8,510     6     1
+2     7,440     7     1
+3     653       8     0
+4     125
+====  ========  ====  ========
+
+The first whole sign-off run passed every check but the record: wire 490,298 um against run 21's
+472,546 (+3.8%, the padding spreads the clock cells) and 14,188 excepted endpoints against 14,100. The
+clock gates' SE pins, now excepted for the other clock, are among the 88; the rest were not identified one
+by one. A whole run with ``--record`` on the same database ended in SIGNOFF PASS, 28 checks passed and
+none open, and renewed ``runs/signoff.csv``. ``make signoff-own`` passed.
+
+======================================  ==============  ==============
+Figure (sign-off unless named)          Run 21          Run 24
+======================================  ==============  ==============
+placed cells                            48,870          49,092
+spare gates and flops used, free        28, 476         0, 498
+scan flops on the chains                5,167           5,171
+wire                                    472,546 um      490,298 um
+setup, SS, ``func``                     +46.3 ps        +38.1 ps
+setup, SS, ``shift`` and ``capture``    +899.1 ps       +860.0 ps
+hold, FF, ``func``                      +9.5 ps         +11.6 ps
+hold, FF, ``shift`` and ``capture``     +9.5 ps         +9.5 ps
+clock skew, ``core_clk``, SS            77.2 ps         79.8 ps
+port skew, ``core_clk``, SS             36.4 ps         41.1 ps
+power (estimate)                        36.11 mW        36.25 mW
+IR drop, VDD (estimate)                 0.86%           0.86%
+floorplan check, final database         fails           passes
+======================================  ==============  ==============
+
+Run 21's port skew is run 16's, since the metal change moved no clock pin. The worst setup path of run 24
+runs from ``u_sequencer.row[118]`` into lane 0's ``b[10]``. The worst hold of the tester modes is an input
+port, ``shaft_in_data[7]`` into ``u_shaft_port.in_entry[39]``. Setup in the tester modes is now set by the
+register port's crossing into ``u_reg_port.wdata_q[0]`` (+860.0 ps).
+
+Run 25 is a clean checkout at 598fdd5 (stage inputs equal to 4bdaf16's) with an empty ``build/``, at 8
+threads. Its global-route database equals run 24's in every cell, place, master and signal connection;
+only the order of the supply nets' pins differs. Its detailed routing differed from the first pass on
+(26,422 and 8,303 markers after passes 0 and 1, against 26,490 and 8,510), so the flow repeats exactly up
+to global routing and not beyond it.
 
 Capture-mode hold at the register port
 --------------------------------------
@@ -335,3 +429,16 @@ SS      33 on ``cfg_clk``   +97.1 ps, 1 untimed                       +97.1 ps, 
 ======  ==================  ========================================  ========================================
 
 A first try of the script left the clocks ideal and found no miss. It now propagates them.
+
+On run 24's routed database, with the flow's extraction of its final report (``make crossing-hold``):
+
+======  ==================  ========================================  ========================================
+Corner  Endpoints           Exceptions kept                           Exceptions dropped (both clocks)
+======  ==================  ========================================  ========================================
+FF      48 on ``core_clk``  +33.5 ps at ``address_q[5]``; 1 untimed   -123.7 ps at ``u_request_sync.meta``;
+                                                                      all 48 missed
+FF      33 on ``cfg_clk``   +40.9 ps, 1 untimed                       +40.9 ps, none missed
+SS      48 on ``core_clk``  +76.1 ps, 1 untimed                       -189.7 ps at ``u_request_sync.meta``;
+                                                                      all 48 missed
+SS      33 on ``cfg_clk``   +93.2 ps, 1 untimed                       +93.2 ps, none missed
+======  ==================  ========================================  ========================================

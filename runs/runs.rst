@@ -31,6 +31,9 @@ Run     RTL                        Stage reached            WNS (ps)  TNS    Hol
 20c     STATUS.SATURATED, 422a532  metal change, stopped    n/a       n/a    n/a        0             n/a      58%   3 attempts, a held net in the way
 21      STATUS.SATURATED, 422a532  release 1.2, clean        +46.3     0      +9.5       0             0        58%   48,870, 46 nets as obstructions
 22      STATUS.SATURATED, 422a532  detailed route, stopped  +27.1     0      +12.0      0             not run  n/a   160 markers after pass 10
+23      STATUS.SATURATED, 422a532  detailed route, stopped  +26.9     0      +12.0      0             not run  n/a   27,646 markers after pass 0
+24      STATUS.SATURATED, 422a532  release 1.2.1            +38.1     0      +9.5       0             0        58%   49,092, routed in 9 passes
+25      STATUS.SATURATED, 422a532  detailed route           +27.3     0      +12.0      0             not run  n/a   clean rebuild, equal to 24 to GRT
 ======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
 
 Up to run 6, WNS and hold are at placement with ideal clocks, hold the worst of SS and FF before the
@@ -61,6 +64,7 @@ Records:
 - ``spare_cells.rst``: runs 15 and 16, the spare-cell clusters.
 - ``clock_skew.rst``: runs 14 to 16, the sinks that set ``core_clk``'s skew and the steps that moved them.
 - ``scan_order.rst``: the chains in tree order, the hold margin and the hold buffers by load (runs 14 to 16).
-- ``release_1_2.rst``: runs 18 to 22, release 1.1 rebuilt from a clean checkout, the metal-only
-  change that adds STATUS.SATURATED with its release run, and the pin channels kept through the tree.
+- ``release_1_2.rst``: runs 18 to 25, release 1.1 rebuilt from a clean checkout, the metal-only
+  change that adds STATUS.SATURATED with its release run, the pin channels kept through the tree, and
+  release 1.2.1, release 1.2's RTL laid out again with the clock cells padded.
 - ``mutants.rst``: mutation survivors and the tests that answered them.
