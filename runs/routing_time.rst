@@ -198,3 +198,11 @@ their clock comes from ``core_clk``'s tree (about 180 ps). The flow constraints 
 every core pin, so no repair ever saw the path, and how close it came followed where the gates stood:
 -4.5 ps at FF on run 22 without padding. The gates' SE pins are now in the query, and against
 ``core_clk``'s own arrival they meet hold with +171.7 ps there.
+
+Run 24 (padding with the SE-pin query mended)
+---------------------------------------------
+
+With the padding back and the clock gates' SE pins in the tester constraints' query, run 24 (release
+1.2.1, 8 threads) routed in 5,403 s and 9 passes (26,490, 8,510, 7,440, 653, 125, 13, 1, 1 and 0
+markers), and its sign-off met hold in every mode. The first three passes still cost 59 minutes of the
+90. The whole record is in ``runs/release_1_2.rst``, section Release 1.2.1.
