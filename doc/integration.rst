@@ -9,23 +9,14 @@ resets and the test controls off the south edge. The block has one supply pair, 
 and two active-low resets, and it holds every port in a flop of its own.
 
 These notes give the top level what it needs to place, power, clock and time the block. Each figure
-names the run it comes from. The layout is run 16's, the release run of release 1.1, built from a clean
-checkout from synthesis through the ECO stage and signed off after its ECO (commit 72bf2c1, SIGNOFF
-PASS). Its RTL is the frozen RTL (commit a1f98f9) with the one change after the freeze (commit c3b5287,
-STAGING kept across resets). Every table below is measured on run 16's final database and its sign-off
-reports. Releases 1.0 and 1.0.1 (runs 13 and 14) carry an older layout of the same RTL, and the prose
-names them where it compares. Section Estimates and open checks lists what rests on an estimate and what
-was not checked.
-
-Release 1.2 (run 21) is a metal-only change of this layout: every cell, its place, the clock tree, the
-pins and the supply grid are those of run 16, and only M1 to M7 and V1 to V6 changed, on 65 nets (section
-Spare cells). Its hand-off views are built from run 21. Its sign-off figures that these notes quote moved
-little: setup +46.3 ps at SS and hold +9.5 ps at FF, power 36.11 mW, the IR drop 0.86% (estimates), and
-the clock skew of ``core_clk`` 77.2 ps at SS (``make figures``). The per-port and per-clock tables below
-were not measured again on run 21. Release 1.2 is not signed off: the project's floorplan check finds the
-clock gate ``u_angle_unit.u_clock_gate.u_icg`` in the pin channel of ``g_table[3]``'s SRAM, where only
-buffers may stand. The gate was placed there by release 1.1's clock-tree stage, so run 16's layout has it
-too.
+names the run it comes from. The layout is run 24's, the release run of release 1.2.1, in which the flow
+ran every stage from synthesis through the ECO stage, and sign-off passed on the ECO's final database
+(SIGNOFF PASS). Its RTL is release 1.2's (commit 422a532), which adds STATUS[2] SATURATED and
+CONFIG[31:24] REVISION = 1 to the frozen RTL (commit a1f98f9) and its one change after the freeze (commit
+c3b5287, STAGING kept across resets). Every table below is measured on run 24's final database and its
+sign-off reports. Releases 1.0 to 1.2 carry older layouts, and release 1.2 was a metal-only change of
+release 1.1's layout that was not signed off. Section Estimates and open checks lists what rests on an
+estimate and what was not checked.
 
 
 Outline and keep-outs
@@ -69,7 +60,7 @@ neighbouring bits of a bus on different layers. On the vertical edges they are o
 run horizontally, and on the horizontal edges on M5 and M7, which run vertically, so a top-level wire
 reaches every pin straight from outside.
 
-The table lists the 431 signal ports of run 16 by bus. A position is the pin centre along its edge
+The table lists the 431 signal ports of run 24 by bus. A position is the pin centre along its edge
 (y on a vertical edge, x on a horizontal one). Every bus runs from bit 0 at its first position to its
 highest bit at its last.
 
@@ -124,7 +115,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the six SRA
 power switch and no second domain. It is timed at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C). The grid runs from M1 and M2 rails through M5, M6 and M7 straps up to an M8 and M9 mesh, and the
 specification, section Power grid, gives every layer. The two top layers are these (from the grid script,
-positions from the database of run 16):
+positions from the database of run 24):
 
 .. list-table::
    :header-rows: 1
@@ -163,14 +154,14 @@ the chip's supply to every cell. The block's share is its measured drop, and the
 chip grid up to the M9 pins. With 0.70 V the limit is 21.0 mV.
 
 =====  ====================================================  ========================
-Rail   Block, from its M9 pins (run 16, estimate)            Left for the chip grid
+Rail   Block, from its M9 pins (run 24, estimate)            Left for the chip grid
 =====  ====================================================  ========================
-VDD    0.86%, 6.04 mV, worst at the first sine-table SRAM    2.14%, 15.0 mV
+VDD    0.86%, 6.02 mV, worst at the parameter SRAM           2.14%, 15.0 mV
 VSS    0.79%, 5.55 mV, worst at the parameter SRAM           2.21%, 15.5 mV
 =====  ====================================================  ========================
 
-The analysis is static, at TT, with the activity of the workload run (36.1 mW in all, about 52 mA, run
-16's sign-off). The SRAMs count their Liberty power from the kit's typical-only views on that run plus
+The analysis is static, at TT, with the activity of the workload run (36.25 mW in all, about 52 mA, run
+24's sign-off). The SRAMs count their Liberty power from the kit's typical-only views on that run plus
 the specification's figures (1.5 mW for each 256x64 and 1.0 mW for each 128x64), 23.4 mW of the total.
 Both the drop and the current are therefore estimates.
 
@@ -184,43 +175,43 @@ Clocks
 Both pins are on the south edge on M7, ``cfg_clk`` at x = 11.472 um and ``core_clk`` at x = 42.832 um.
 Each feeds a tree of LVT buffers inside the block. ``core_clk`` also reaches 40 clock gates and the six
 SRAM clock pins, each SRAM through a buffer of its own. Both clocks are constrained with a 50% duty
-cycle, and the least pulse-width slack is +472.5 ps at SS (run 16, sign-off).
+cycle, and the least pulse-width slack is +468.9 ps at SS (run 24, sign-off).
 
 Insertion delay is the clock arrival at the sink clock pins with extracted parasitics, with the clock pin
-driven by a ``BUFx2_ASAP7_75t_R`` as in the constraints, from ``make figures`` on run 16's final
+driven by a ``BUFx2_ASAP7_75t_R`` as in the constraints, from ``make figures`` on run 24's final
 database. The means of the registers equal sign-off's at every corner. The ``core_clk`` registers include
-the 84 spare flops (section Spare cells). The SRAM clock rows are estimates, since the kit gives the
+the 83 spare flops (section Spare cells). The SRAM clock rows are estimates, since the kit gives the
 SRAMs a typical view only, whose clock pin load is used at every corner.
 
 ==========================  ======  =========  =========================  =========
 Sinks                       Corner  Count      Min, mean, max (ps)        Skew (ps)
 ==========================  ======  =========  =========================  =========
-``core_clk`` registers      SS      5,111      292.6, 333.6, 369.9        77.4
-``core_clk`` registers      TT      5,111      210.9, 245.5, 278.4        67.5
-``core_clk`` registers      FF      5,111      165.2, 196.3, 230.2        65.0
-``core_clk`` clock gates    SS      40         178.2, 238.2, 277.8
-``core_clk`` clock gates    TT      40         127.2, 172.1, 214.1
-``core_clk`` clock gates    FF      40         99.1, 136.0, 177.7
-``core_clk`` SRAM clocks    SS      6          200.3, 260.6, 319.3
-``core_clk`` SRAM clocks    TT      6          150.1, 199.0, 254.3
-``core_clk`` SRAM clocks    FF      6          122.8, 164.9, 217.7
-``cfg_clk`` registers       SS      140        102.1, 103.8, 105.4        3.3
-``cfg_clk`` registers       TT      140        72.9, 74.6, 75.9           2.9
-``cfg_clk`` registers       FF      140        56.6, 58.3, 59.4           2.8
+``core_clk`` registers      SS      5,114      303.9, 351.8, 383.6        79.8
+``core_clk`` registers      TT      5,114      222.5, 257.9, 294.7        72.2
+``core_clk`` registers      FF      5,114      176.7, 205.7, 244.6        68.0
+``core_clk`` clock gates    SS      40         191.4, 260.2, 304.4
+``core_clk`` clock gates    TT      40         139.6, 186.7, 231.8
+``core_clk`` clock gates    FF      40         111.1, 146.7, 190.8
+``core_clk`` SRAM clocks    SS      6          245.1, 306.7, 340.2
+``core_clk`` SRAM clocks    TT      6          174.6, 237.6, 271.5
+``core_clk`` SRAM clocks    FF      6          137.6, 199.2, 232.7
+``cfg_clk`` registers       SS      140        84.4, 86.2, 87.7           3.2
+``cfg_clk`` registers       TT      140        60.1, 61.9, 63.1           3.0
+``cfg_clk`` registers       FF      140        46.4, 48.2, 49.3           3.0
 ==========================  ======  =========  =========================  =========
 
-The SRAM clocks arrive on average 73 ps before the registers' mean at SS, 47 ps at TT and 31 ps at FF. The clock tree aims them
-early on purpose, which gives the paths that read an SRAM more of the period (specification, section
-Clock tree).
+The SRAM clocks arrive on average 45.1 ps before the registers' mean at SS, 20.3 ps at TT and 6.5 ps at
+FF (estimates, as the SRAM rows are). The clock tree aims them early on purpose, which gives the paths
+that read an SRAM more of the period (specification, section Clock tree).
 
 Every port budget below counts from the mean arrival at the block's registers, not from the clock pin. That
-mean is the latency that the top level balances against: 333.6 ps (SS), 245.5 ps (TT) and 196.3 ps (FF) for
-``core_clk``, and 103.8, 74.6 and 58.3 ps for ``cfg_clk`` (run 16). The top-level tree should bring the clock to each
+mean is the latency that the top level balances against: 351.8 ps (SS), 257.9 ps (TT) and 205.7 ps (FF) for
+``core_clk``, and 86.2, 61.9 and 48.2 ps for ``cfg_clk`` (run 24). The top-level tree should bring the clock to each
 neighbour's port flops at the same time as it reaches the block's registers, which means reaching the
 block's clock pin earlier by that latency. Any difference comes straight off the budget of one direction (a
 neighbour clocked late uses up the block's input budget and adds to its output budget by the same amount).
-The port registers of ``core_clk`` arrive within 36.4 ps of the mean at SS, 32.3 ps at TT and 31.4 ps at FF,
-and those of ``cfg_clk`` within 1.7 ps (run 16, sign-off). The specification plans for 30 ps (section
+The port registers of ``core_clk`` arrive within 39.3 ps of the mean at SS, 32.1 ps at TT and 34.2 ps at FF,
+and those of ``cfg_clk`` within 1.6 ps (run 24, sign-off, ``func`` mode). The specification plans for 30 ps (section
 Ports), and sign-off allows 5% of the period (55.6 ps and 250 ps).
 
 
@@ -231,7 +222,7 @@ The budgets are set in ``constraints/vbr_engine.func.sdc`` as input and output d
 register arrival of the port's clock. Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the
 constraints, and every output drives 10 fF, the shaft outputs 5 fF. The specification, section Timing
 budgets, derives what each budget leaves inside the block. The slack columns are sign-off's figures in
-the ``func`` mode for run 16, setup at SS and hold at FF.
+the ``func`` mode for run 24, setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -247,50 +238,50 @@ the ``func`` mode for run 16, setup at SS and hold at FF.
      - core_clk
      - 500, 0
      - network solver
-     - +46.2 (1)
-     - +25.2
+     - +59.7 (1)
+     - +18.3
    * - network outputs: ``net_in_ready``, ``net_out_valid``, ``net_out_data``
      - core_clk
      - 500, 0
      - network solver
-     - +337.2
+     - +311.7
      - +38.6
    * - shaft inputs: ``shaft_in_valid``, ``shaft_in_data``, ``shaft_out_ready``
      - core_clk
      - 390, 0
      - shaft model
-     - +96.7 (2)
-     - +25.5
+     - +138.5 (2)
+     - +20.1
    * - shaft outputs: ``shaft_in_ready``, ``shaft_out_valid``, ``shaft_out_data``
      - core_clk
      - 390, 0
      - shaft model
-     - +295.3
-     - +50.9
+     - +284.7
+     - +38.4
    * - register inputs: ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - cfg_clk
      - 2000, 0
      - host
-     - +2709
-     - +11.9
+     - +2735
+     - +11.6
    * - register outputs: ``reg_ack``, ``reg_rdata``
      - cfg_clk
      - 2000, 0
      - host
-     - +2656
-     - +52.9
+     - +2670
+     - +52.6
    * - scan inputs: ``scan_in``
      - chain's clock
      - 500, 0 (chains 0 to 6), 2000, 0 (chain 7)
      - tester
-     - +317.2
-     - +16.9
+     - +340.1
+     - +15.7
    * - scan outputs: ``scan_out``
      - chain's clock
      - 500, 0 (chains 0 to 6), 2000, 0 (chain 7)
      - tester
-     - +262.0
-     - +72.3
+     - +263.0
+     - +61.5
 
 (1) ``net_out_ready`` into an entry of the network output queue. (2) ``shaft_out_ready`` into
 the shaft output register. For inputs, sign-off lists the worst path of each endpoint, so an input
@@ -358,21 +349,22 @@ Scan
 ====
 
 Every flop is a scan flop, on eight chains stitched in clock-tree order after the tree (by clock gate, leaf
-buffer and place; release 1.1), except the spare flops. These are not scan flops and lie outside the chains,
-free or, from release 1.2, used by STATUS.SATURATED (section Spare cells). Chains 0 to 6 hold the ``core_clk``
-flops and chain 7 the ``cfg_clk`` flops, so no chain changes clock. Chain k runs from ``scan_in[k]`` to
-``scan_out[k]``, and both ends of every chain lie near the south edge. The lengths are from the scan flush
-of the final netlist of run 16, release 1.1 (``make scan-flush``), which shifts a stream through every chain.
+buffer and place), except the 83 spare flops, which are not scan flops and lie outside the chains (section
+Spare cells). The flag of STATUS.SATURATED and its register in each lane are scan flops like the others.
+Chains 0 to 6 hold the ``core_clk`` flops and chain 7 the ``cfg_clk`` flops, so no chain changes clock.
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends of every chain lie near the south edge.
+The lengths are from the scan flush of the final netlist of run 24 (``make scan-flush``), which shifts a
+stream through every chain.
 
 =====  ============  ======  =========
 Chain  Clock         Flops   Inverted
 =====  ============  ======  =========
 0      ``core_clk``  719     yes
-1      ``core_clk``  718     no
-2      ``core_clk``  718     no
+1      ``core_clk``  719     yes
+2      ``core_clk``  719     yes
 3      ``core_clk``  718     no
-4      ``core_clk``  718     no
-5      ``core_clk``  718     no
+4      ``core_clk``  719     yes
+5      ``core_clk``  719     yes
 6      ``core_clk``  718     no
 7      ``cfg_clk``   140     no
 =====  ============  ======  =========
@@ -388,20 +380,21 @@ reset synchronizers. Stuck-at capture runs at the same 10 ns with ``scan_en`` lo
 every flop of the pulsed clock takes its data input and every clock gate follows its functional enable. A
 capture cycle pulses ``core_clk`` or ``cfg_clk``, never both, and the patterns must keep to that rule. The
 capture constraints therefore give the register port's crossing paths no hold relation. With both clocks
-pulsed, the 48 core flops that the request bundle and toggle reach would miss hold by up to 141.8 ps at FF
-(223.0 ps at SS), since ``core_clk`` reaches its registers well after ``cfg_clk`` reaches its own. The
-paths back to the configuration side would meet it (+42.8 ps at FF). These are run 22's figures on its
-global-route database (``make crossing-hold``).
+pulsed, the 48 core flops that the request bundle and toggle reach would miss hold by up to 123.7 ps at FF
+(189.7 ps at SS), since ``core_clk`` reaches its registers well after ``cfg_clk`` reaches its own. The
+paths back to the configuration side would meet it (+40.9 ps at FF). These are run 24's figures on its
+routed database with the extracted parasitics (``make crossing-hold``).
 In functional operation both pins must be held low. The specification, section Modes, gives the three modes.
 
-Sign-off times both tester modes at SS, TT and FF with every scan flop clocked (release 1.1, run 16):
+Sign-off times both tester modes at SS, TT and FF with every scan flop clocked (release 1.2.1, run 24):
 
 =========  ======================  ======================  ======================================
 Mode       Setup, SS               Hold, SS / FF           Worst hold endpoint at FF
 =========  ======================  ======================  ======================================
-shift      +899.2 ps               +30.6 / +9.5 ps         a scan hop in lane 1
-                                                           (``g_lane[1].u_lane.sum_high[0]``, SI)
-capture    +899.2 ps               +30.6 / +9.5 ps         the same scan hop
+shift      +860.0 ps               +26.3 / +9.5 ps         a shaft input register
+                                                           (``u_shaft_port.in_entry[39]``, D, from
+                                                           ``shaft_in_data[7]``)
+capture    +860.0 ps               +26.3 / +9.5 ps         the same input path
 =========  ======================  ======================  ======================================
 
 Capture at speed (launch on capture at 900 MHz) is not timed; a transition-fault test needs it first.
@@ -410,60 +403,36 @@ Capture at speed (launch on capture at 900 MHz) is not timed; a transition-fault
 Spare cells
 ===========
 
-From release 1.1 the block carries 84 clusters of spare cells for metal-only changes (588 cells, 1.2% of
-the placed cells). Each cluster holds one ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and
+The block carries 83 clusters of spare cells for metal-only changes (581 cells, 1.2% of the placed
+cells, run 24). Each cluster holds one ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and
 ``DFFHQNx1`` (all ``_ASAP7_75t_R``) and a ``TIELOx1_ASAP7_75t_R``; every input is tied low on the net
 ``spare_WHERE_N_low`` and every output is open. The cells are named ``spare_WHERE_N_KIND``. The gates
 and tie cells are dont_touch. The flop's clock pin is on ``core_clk`` (a leaf of the tree), its D on the
 tie net; it is a plain flop, not a scan flop, and outside the chains. A change reconnects inputs from the
-tie net and outputs to the nets it needs, in metal only.
+tie net and outputs to the nets it needs, in metal only. All 498 spare gates and flops are free in
+release 1.2.1 (``make figures``).
 
-65 clusters lie on a 13 um grid over the L, wherever it is 4 um clear of the SRAMs, in rows at about
-y = 8, 21, 34, 47, 60, 73, 86, 99 and 112 um. 19 lie in rings of about 8 um around the flops of the units
-where a late change is likeliest. Places of the ring clusters in run 16 (um, lower-left corner of the
-cluster's first cell, from ``make figures``, which lists all 84):
+65 clusters lie on a 13 um grid over the L, wherever it is 4 um clear of the SRAMs, in nine rows from
+about y = 8.7 um to 112.7 um. 18 lie in rings of 10 um radius around the flops of the units where a late
+change is likeliest. Places of the ring clusters in run 24 (um, lower-left corner of the cluster's first
+cell, from ``make figures``, which lists all 83):
 
 ==================  ==========================================================================
 Unit                Clusters
 ==================  ==========================================================================
-register port       65 (39.6, 25.6), 66 (33.5, 22.4), 67 (30.6, 15.7), 68 (33.5, 8.6), 69 (40.6, 5.7)
-configuration       70 (36.7, 4.3), 71 (34.2, 11.6), 72 (26.6, 14.6), 73 (19.9, 11.6), 74 (18.1, 4.6)
+register port       65 (40.8, 24.0), 66 (38.3, 17.3), 67 (40.4, 10.0)
+configuration       68 (37.0, 4.3), 69 (34.6, 11.3), 70 (27.4, 14.0), 71 (19.9, 11.6), 72 (17.0, 4.6)
 bridge
-sequencer           75 (63.2, 33.8), 76 (59.9, 41.3), 77 (52.4, 43.7), 78 (46.1, 40.8), 79 (42.4, 34.0)
-saturation unit     80 (93.4, 48.9), 81 (85.6, 45.6), 82 (83.7, 38.9), 83 (85.6, 31.9)
+sequencer           73 (68.1, 35.6), 74 (64.2, 42.7), 75 (56.8, 45.4), 76 (50.9, 42.9),
+                    77 (48.0, 35.6), 78 (50.1, 28.6), 79 (64.4, 28.6)
+saturation unit     80 (115.3, 50.5), 81 (108.1, 54.0), 82 (101.0, 50.5)
 ==================  ==========================================================================
-
-Release 1.2 uses 28 of the 504 spare gates and flops for STATUS.SATURATED and CONFIG.REVISION, in twelve
-clusters, and leaves 476 free (``flow/spare_change.list`` names each pin and net; ``make figures`` counts
-both). The cells stay where they were, and only wires changed.
-
-==========================  ============================  ====================================================
-Cluster                     Cells used                    Function
-==========================  ============================  ====================================================
-grid 37, 30, 48             NAND2, INV, flop in each      saturated write-back of lanes 0, 1 and 2, registered
-grid 38                     NAND2                         lanes 0 and 2 merged
-sequencer 77, grid 28, 19   BUF in each                   repeaters on the long wires to the register port
-grid 5                      NAND2, NOR2, AOI22, INV       STATUS decode, CONFIG decode, read data bit 24
-configuration bridge 71     NAND2, NOR2                   STATUS write of bit 2
-register port 67            AOI22, NOR2, INV              sticky flag: kept unless cleared, lanes 0 and 2, reset
-register port 66            AOI22, NOR2                   next flag with lane 1; CONFIG read in DECODE
-register port 65            flop, NOR2, AOI22, INV        the flag, read data bit 2
-==========================  ============================  ====================================================
-
-The four used flops (``spare_grid_37_dff``, ``spare_grid_30_dff``, ``spare_grid_48_dff`` and
-``spare_reg_port_65_dff``) are functional flops without scan. They stay outside the chains, and the floorplan
-check and the scan flush know them from the change list. Scan therefore neither controls nor observes
-them: stuck-at faults on the three lane registers, on the flag, and on the gates between them and the flag
-(the lane merge, the repeaters, the hold and clear terms and the reset term) are not tested by the scan
-patterns. Faults on the STATUS decode and on the two read-data gates are observed at the scan flops
-``u_reg_port.read_data[2]`` and ``read_data[24]`` only where the flag's value reaches them, so the flag's
-functional test (write-back saturation, then a STATUS read and a clear) covers what scan leaves out.
 
 
 Estimates and open checks
 =========================
 
-The whole sign-off run on run 16 ends in SIGNOFF PASS: every check of the three modes at SS, TT and FF
+The whole sign-off run on run 24 ends in SIGNOFF PASS: every check of the three modes at SS, TT and FF
 passed, and nothing stands open. These figures rest on an estimate:
 
 .. list-table::
@@ -475,11 +444,12 @@ passed, and nothing stands open. These figures rest on an estimate:
    * - SRAM timing
      - The kit gives ``fakeram_256x64`` and ``fakeram7_128x64`` a typical view only. It is used at every
        corner with a 10% derate. The SRAM read and write paths, the SRAM clock insertion and the SRAM
-       rows of the clock table rest on these views. The worst setup path of the block (+46.2 ps at SS,
-       run 16) runs from ``net_out_ready`` into the network output queue and meets no SRAM.
+       rows of the clock table rest on these views. The worst setup path of the block (+38.1 ps at SS,
+       run 24) runs from the sequencer's ``u_sequencer.row[118]`` to lane 0's ``g_lane[0].u_lane.b[10]``
+       and meets no SRAM.
    * - SRAM power
      - Liberty power on the workload plus the specification's 1.5 mW and 1.0 mW per macro, 23.4 mW of the
-       36.1 mW (run 16). The power and the IR drop are estimates.
+       36.25 mW (run 24). The power and the IR drop are estimates.
    * - SRAM layout
      - The kit has no layout of either macro. The GDS carries both as empty cells, and DRC and LVS see
        them as their LEF pins. ``fakeram7_128x64`` has no simulation model in the kit, and every simulation
@@ -515,7 +485,7 @@ These checks did not run, or ran in part:
    * - Supply
      - IR drop is static. No dynamic drop was analysed.
    * - Flat timing at the top
-     - The block was timed alone, not inside a top level. Its least hold slack is +9.5 ps at FF (run 16), and a
+     - The block was timed alone, not inside a top level. Its least hold slack is +9.5 ps at FF (run 24), and a
        flat analysis of the top must time hold across the block's ports again with its SPEF.
 
 Hand-off views
@@ -597,13 +567,11 @@ An input whose endpoint has a worse path from elsewhere has no figure of its own
 compared with a flat timing of the block in the session that wrote the model (the same SPEF and
 constraints), and that figure must not be better than sign-off's. The tolerance is 10 ps, for the pin
 capacitance that the model lumps where sign-off sees the port's wire, and for the interpolation between
-the model's loads. On run 13 every port at SS, TT and FF came within -7.7 to +9.2 ps of its reference,
-both extremes at ``shaft_out_ready``; 9 input hold figures (6 at SS, 3 at TT) were compared with the flat
-timing. The model reads input hold up to 7.7 ps worse than sign-off and output setup up to 4.6 ps worse,
-and output hold and input setup up to 5.1 and 9.2 ps better. On run 14 (release 1.0.1, the same layout)
-``make handoff`` passed again with the same range, -7.7 to +9.2 ps, and wrote 17 views (the SDCs of three
-modes and the tester modes' shared file among them). On run 16 (release 1.1) every port came within
--6.0 to +7.1 ps of sign-off's port slacks.
+the model's loads. On run 24 ``make handoff`` passed and wrote 17 views (the SDCs of three modes and the
+tester modes' shared file among them). Every port at SS, TT and FF came within -6.0 to +7.0 ps of its
+reference, and 4 input hold figures (2 at SS, 1 at TT and 1 at FF) were compared with the flat timing.
+The model reads input hold up to 6.0 ps worse than its reference and output setup up to 4.5 ps worse,
+and output hold and input setup up to 5.3 and 7.0 ps better.
 
 The models leave out the ``shift`` and ``capture`` modes, the crossings between the two clocks (inside the block), and the
 reset pins, which end only in the bound to their synchronizers (section Port budgets). The SDCs take

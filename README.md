@@ -49,7 +49,8 @@ sign-off run with every check passed but the record (wire +3.8% and 88 more exce
 run 21's record). A whole run with `--record` on the same database then ended in SIGNOFF PASS (28
 checks, none open) and renewed `runs/signoff.csv`. `make signoff-own` passed: the floorplan check on the
 final database, the scan flush of all eight chains, `make figures`, the four-state simulation and
-`make check-modes`. Records: `runs/release_1_2.rst` (section Release 1.2.1), `runs/runs.rst`.
+`make check-modes`. `make handoff` on that run ended in HANDOFF PASS (Liberty within -6.0 to +7.0 ps of
+sign-off's port slacks). Records: `runs/release_1_2.rst` (section Release 1.2.1), `runs/runs.rst`.
 
 | Figure (sign-off unless named) | Release 1.1 (run 16) | Release 1.2 (run 21) | Release 1.2.1 (run 24) |
 |---|---|---|---|
@@ -277,7 +278,7 @@ the row says otherwise. Earlier releases' are in their sections and in `runs/rel
 | Scan | full scan, 8 chains | 5,171 flops on 8 chains in clock-tree order, flushed on the final netlist | `make scan-flush` |
 | Scan modes timed | every scan flop clocked in shift and capture | `shift` and `capture` at SS, TT and FF with no unconstrained endpoint; shift setup +860.0 ps (SS) | sign-off, `make check-modes` |
 | Record | figures within 2% of `runs/signoff.csv` | renewed by run 24's whole run with `--record`; the release run compares with it | sign-off |
-| Hand-off views | each passes its own check | HANDOFF PASS: inputs, netlist, LEF, Liberty at SS, TT and FF (-6.0 to +7.1 ps of sign-off's port slacks, tolerance 10 ps); each check fails on its spoiled copy | `make handoff` |
+| Hand-off views | each passes its own check | HANDOFF PASS: inputs, netlist, LEF, Liberty at SS, TT and FF (-6.0 to +7.0 ps of sign-off's port slacks, tolerance 10 ps); each check fails on its spoiled copy | `make handoff` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS in `func`, `shift` and `capture`, and the release bars pass | sign-off, `--release` |
 
 The release has four exit criteria. Sign-off passes on the block. The accumulate loop meets setup at SS
