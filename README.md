@@ -41,16 +41,18 @@ chains and every spare cell is free. The metal change's stage and lists (`flow/s
 release 1.1's patched RTL (`flow/release_1_1.patch`) stay in the tree outside the build; they run at
 commit 05fcbeb.
 
-Run 24 is the release run, at 4bdaf16 (stage inputs as at the release commit). It ran in a fresh clone
-whose `build/` held the files of run 23 (the same flow before the placement fix), and every stage ran
-again from synthesis, since the stage sums name the checkout's path. `make signoff` built the flow to the
+Release 1.2.1 is commit a91056a, whose stage inputs are those of 4bdaf16. Run 24 is its release run, at
+4bdaf16, in a fresh clone whose `build/` held the files of run 23 (the same flow before the placement
+fix). Every stage ran again from synthesis, since the stage sums name the checkout's path. `make signoff` built the flow to the
 ECO's GDS in 6,842 s at 8 threads (`make stage-times`; detailed routing 5,403 s) and ended its whole
 sign-off run with every check passed but the record (wire +3.8% and 88 more excepted endpoints against
 run 21's record). A whole run with `--record` on the same database then ended in SIGNOFF PASS (28
 checks, none open) and renewed `runs/signoff.csv`. `make signoff-own` passed: the floorplan check on the
 final database, the scan flush of all eight chains, `make figures`, the four-state simulation and
 `make check-modes`. `make handoff` on that run ended in HANDOFF PASS (Liberty within -6.0 to +7.0 ps of
-sign-off's port slacks). Records: `runs/release_1_2.rst` (section Release 1.2.1), `runs/runs.rst`.
+sign-off's port slacks), and `signoff run signoff/vbr_engine.toml --release` at a91056a ended in SIGNOFF PASS,
+29 checks passed and none open (lock 2 of 2, record 20 of 20), in `func`, `shift` and `capture` at SS, TT
+and FF. Records: `runs/release_1_2.rst` (section Release 1.2.1), `runs/runs.rst`.
 
 | Figure (sign-off unless named) | Release 1.1 (run 16) | Release 1.2 (run 21) | Release 1.2.1 (run 24) |
 |---|---|---|---|
