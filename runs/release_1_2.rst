@@ -401,8 +401,27 @@ register port's crossing into ``u_reg_port.wdata_q[0]`` (+860.0 ps).
 Run 25 is a clean checkout at 598fdd5 (stage inputs equal to 4bdaf16's) with an empty ``build/``, at 8
 threads. Its global-route database equals run 24's in every cell, place, master and signal connection;
 only the order of the supply nets' pins differs. Its detailed routing differed from the first pass on
-(26,422 and 8,303 markers after passes 0 and 1, against 26,490 and 8,510), so the flow repeats exactly up
-to global routing and not beyond it.
+(26,422, 8,303, 7,497, 620, 75, 22, 4, 4 and 0 markers, 7,651 s on seven cores shared with other runs),
+so the flow repeats exactly up to global routing and not beyond it. Its ``make signoff`` then gave:
+
+==========================================  ==============  ==============
+Figure                                      Run 24          Run 25
+==========================================  ==============  ==============
+whole sign-off run                          SIGNOFF PASS    SIGNOFF PASS, record 20 of 20
+                                            (``--record``)  against run 24's
+wire                                        490,298 um      490,370 um
+setup, SS, ``func``                         +38.1 ps        +39.0 ps
+hold, FF, ``shift`` and ``capture``         +9.5 ps         +10.4 ps
+clock skew, ``core_clk``, SS (figures)      79.8 ps         90.7 ps, fails
+latest register after the mean (ECO)        35.2 ps         44.4 ps
+floorplan check, scan flush, four-state,    pass            pass
+``make check-modes``
+==========================================  ==============  ==============
+
+The latest register is the same in both, ``g_lane[2].u_lane.g_level[3].column_in[961]``, so the routes of
+its clock branch set the difference. The ECO stage swaps clock buffers only over branches more than 45 ps
+late, and changed nothing in either run. A clean ``make signoff`` at these inputs therefore does not pass
+every time: the skew bar leaves about 5 ps to the router's spread.
 
 Capture-mode hold at the register port
 --------------------------------------

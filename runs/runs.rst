@@ -33,7 +33,7 @@ Run     RTL                        Stage reached            WNS (ps)  TNS    Hol
 22      STATUS.SATURATED, 422a532  detailed route, stopped  +27.1     0      +12.0      0             not run  n/a   160 markers after pass 10
 23      STATUS.SATURATED, 422a532  detailed route, stopped  +26.9     0      +12.0      0             not run  n/a   27,646 markers after pass 0
 24      STATUS.SATURATED, 422a532  release 1.2.1            +38.1     0      +9.5       0             0        58%   49,092, routed in 9 passes
-25      STATUS.SATURATED, 422a532  detailed route           +27.3     0      +12.0      0             not run  n/a   clean rebuild, equal to 24 to GRT
+25      STATUS.SATURATED, 422a532  sign-off, figures fail   +39.0     0      +10.4      0             0        58%   clean rebuild, skew 90.7 ps
 ======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
 
 Up to run 6, WNS and hold are at placement with ideal clocks, hold the worst of SS and FF before the

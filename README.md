@@ -9,7 +9,9 @@ at 900 MHz with six SRAM macros and three multiply-accumulate lanes, carrying si
 **Release 1.2.1 is signed off** (run 24). It lays out release 1.2's RTL again with a flow that keeps
 the SRAM pin channels free of logic through the clock tree and pads the clock gates and tree buffers. Its
 `make signoff` ended in SIGNOFF PASS from the command, after one whole run with `--record` renewed the
-record, and the project's own scripts passed on its final database. Release 1.2 (run 21), a metal-only
+record, and the project's own scripts passed on its final database. A second clean build of the same
+inputs (run 25) also passed sign-off but missed the clock-skew bar of `make figures` (90.7 ps against
+85), since detailed routing does not repeat exactly (section Release 1.2.1, Open). Release 1.2 (run 21), a metal-only
 change of release 1.1's layout, is not signed off, since its floorplan check finds a clock gate in an
 SRAM pin channel.
 
@@ -82,10 +84,15 @@ Open:
 - 88 more endpoints fall under the unchanged 21 exceptions than in run 21 (14,188 against 14,100), with
   16 more timed endpoints. The clock gates' SE pins now in the scan-enable exceptions are among them, but
   the endpoints were not identified one by one. The record was renewed for them.
-- A second clean build (run 25, a clean checkout at 598fdd5 with an empty `build/`) reached a global-route
-  database equal to run 24's in every cell, place and connection, but its detailed routing differed from
-  the first pass on (26,422 against 26,490 markers), so the build repeats up to global routing and not
-  exactly beyond it.
+- `make signoff` from a clean checkout does not pass every time. Run 25, a clean checkout at 598fdd5
+  (the same stage inputs) with an empty `build/`, reached a global-route database equal to run 24's in
+  every cell, place and signal connection, but detailed routing differed from its first pass on, and the
+  clock wires with it. Its whole sign-off run ended in SIGNOFF PASS (29 checks, record 20 of 20 against
+  run 24's), and the floorplan check, the scan flush, the four-state simulation and `make check-modes`
+  passed, but `make figures` failed the clock skew of `core_clk` at SS: 90.7 ps against the
+  specification's 85 ps (run 24: 79.8 ps). The same lane 2 register is the latest in both runs, 44.4 ps
+  after the mean in run 25 and 35.2 ps in run 24. The skew has less than 6 ps of margin to the router's
+  spread, and the ECO stage speeds up only clock branches more than 45 ps late, so it changed nothing.
 
 ## Release 1.2
 
