@@ -6,12 +6,14 @@ returns the 3x3 interfacing conductance and the history currents for the next st
 machine's rotor fluxes, torque, speed and angle by the trapezoidal rule. It is one flat hard macro in ASAP7
 at 900 MHz with six SRAM macros and three multiply-accumulate lanes, carrying six machines per step.
 
-**Release 1.2.1 is signed off** (run 24). It lays out release 1.2's RTL again with a flow that keeps
-the SRAM pin channels free of logic through the clock tree and pads the clock gates and tree buffers. Its
-`make signoff` ended in SIGNOFF PASS from the command, after one whole run with `--record` renewed the
-record, and the project's own scripts passed on its final database. A second clean build of the same
-inputs (run 25) also passed sign-off but missed the clock-skew bar of `make figures` (90.7 ps against
-85), since detailed routing does not repeat exactly (section Release 1.2.1, Open). Release 1.2 (run 21), a metal-only
+**Release 1.2.1 passed sign-off on its release run (run 24), with one miss open on a clean rebuild.**
+It lays out release 1.2's RTL again with a flow that keeps the SRAM pin channels free of logic through
+the clock tree and pads the clock gates and tree buffers. Run 24's `make signoff` ended in SIGNOFF PASS
+from the command, after one whole run with `--record` renewed the record, and the project's own scripts
+passed on its final database. Run 24 ran in a fresh clone whose `build/` held an earlier run's files,
+though every stage ran again. A clean checkout with an empty `build/` (run 25, the same inputs) also
+passed sign-off but missed the clock-skew bar of `make figures` (90.7 ps against 85), since detailed
+routing does not repeat exactly. That miss stands in `signoff/pending` (section Release 1.2.1, Open). Release 1.2 (run 21), a metal-only
 change of release 1.1's layout, is not signed off, since its floorplan check finds a clock gate in an
 SRAM pin channel.
 
@@ -72,7 +74,7 @@ and FF. Records: `runs/release_1_2.rst` (section Release 1.2.1), `runs/runs.rst`
 | Detailed routing, wall | 8,090 s, 21 passes | | 5,403 s, 9 passes |
 | Flow from synthesis to the ECO's GDS, wall | 9,182 s | 8,212 s | 6,842 s |
 | Floorplan check on the final database | fails (1 cell in a pin channel) | fails (the same cell) | passes |
-| Sign-off | SIGNOFF PASS | not signed off | SIGNOFF PASS |
+| Sign-off | SIGNOFF PASS | not signed off | SIGNOFF PASS and own scripts pass on run 24; a clean rebuild (run 25) misses the clock skew of `make figures` (`signoff/pending`) |
 
 The capture mode's crossing exceptions, measured on run 24's routed database with the flow's extraction
 (`make crossing-hold`): with them, hold at the 48 core endpoints is +33.5 ps at FF and +76.1 ps at SS;
@@ -277,7 +279,7 @@ the row says otherwise. Earlier releases' are in their sections and in `runs/rel
 | Cells | about 50,000 placed | 49,092 placed (581 of them spare cells), 45,248 after synthesis | sign-off |
 | Starting utilization | 54% | 54.2% of the L-shaped core from synthesis in run 10, 58.0% after routing | runs 10 and 24 |
 | Die area | at most 22,538.8 um2 (frozen outline) | 22,539 um2 bounding box | sign-off |
-| Clock skew, `core_clk` | at most 85 ps (specification, Timing budgets) | 79.8 ps at SS, 68.0 ps at FF; mean insertion 351.8 ps at SS | `make figures` |
+| Clock skew, `core_clk` | at most 85 ps (specification, Timing budgets) | 79.8 ps at SS, 68.0 ps at FF; mean insertion 351.8 ps at SS; a clean rebuild of the same inputs (run 25) reads 90.7 ps at SS and misses | `make figures` |
 | Port registers around the mean | sign-off's port skew | 41.1 ps at SS (limit 55.6) | sign-off |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, 490,298 um, no router marker | sign-off |
 | Static IR drop | within 3% per rail, shared with the chip grid | 0.86% VDD, 0.79% VSS (estimate: SRAM power from Liberty and the specification's figures) | sign-off |
