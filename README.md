@@ -95,6 +95,8 @@ Open:
   specification's 85 ps (run 24: 79.8 ps). The same lane 2 register is the latest in both runs, 44.4 ps
   after the mean in run 25 and 35.2 ps in run 24. The skew has less than 6 ps of margin to the router's
   spread, and the ECO stage speeds up only clock branches more than 45 ps late, so it changed nothing.
+  The miss stands in `signoff/pending`. A fix would hold the ECO's late-branch swaps to the skew bar
+  itself (both sides of the mean), which no run has tried yet.
 
 ## Release 1.2
 
