@@ -117,7 +117,7 @@ ECO_RESULTS = $(FLOW_BUILD)/results/asap7/vbr_engine/eco
 ECO_LOGS    = $(FLOW_BUILD)/logs/asap7/vbr_engine/eco
 .PHONY: eco
 eco: $(FLOW_STAMPS)/eco.done
-FLOW_ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl
+FLOW_ECO_INPUTS = $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/clock_insertion.tcl
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/final.done $(FLOW_STAMPS)/eco.sum
 	rm -f $@
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)

@@ -1,4 +1,4 @@
-# Timing ECO on the routed database. Cells change only to another of the same footprint (a faster Vt
+# Timing ECO on the routed database. Cells change only to another of the same footprint (another Vt
 # variant or a size of equal outline and pins), so no wire moves and only the GDS is written again.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -54,74 +54,209 @@ proc faster_variant {inst} {
   return $master
 }
 
-# Late clock branches: sign-off bounds each port register's clock arrival to 5% of the period from the
-# mean arrival of the registers at SS. Every register of a clock that arrives later than the mean by more
-# than skew_limit (45 ps against sign-off's 55.6 ps, which leaves room for the gap between this estimate
-# and sign-off's, 2 ps in run 16) has its
-# leaf buffer and that buffer's driver moved to the faster Vt. The swaps are taken back if the worst hold
-# slack at either corner falls, since each swap also launches the registers below it earlier.
-proc clock_arrivals {clock} {
-  set arrivals {}
-  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+# Register skew. make figures holds each clock's register skew at SS (latest minus earliest register
+# arrival, clock gates and SRAMs left out) to 85 ps (specification, Timing budgets), and sign-off holds
+# each port register within 5% of the period of the registers' mean arrival. The tree balances gated
+# branches only coarsely, and detailed routing moves the skew by some ten picoseconds between two builds
+# of one placement, so the ECO measures the skew on the routed database as make figures does and brings
+# the registers within skew_target of each other and within late_limit after the mean.
+# Each round takes every register outside that window and moves the clock cell nearest the root on its
+# path whose registers all lie on its side of the mean and which has a variant of the same footprint:
+# a late branch to the next faster Vt, an early one to the next slower. Each cell is tried once, and
+# cells that clock an SRAM keep their Vt, since the tree sets the SRAMs' clock lead. A swap is taken back
+# if it leaves the worst hold slack at either corner below hold_floor and below its value before.
+source $::env(VBR_ROOT)/flow/scripts/clock_insertion.tcl
+set skew_target 70.0
+set late_limit 45.0
+set hold_floor 10.0
+
+proc slower_variant {inst} {
+  set name [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_SL $name]} {
+    set slower [string map {_ASAP7_75t_SL _ASAP7_75t_L} $name]
+  } elseif {[string match *_ASAP7_75t_L $name]} {
+    set slower [string map {_ASAP7_75t_L _ASAP7_75t_R} $name]
+  } else {
+    return ""
   }
-  return $arrivals
-}
-proc latest_after_mean {arrivals} {
-  set sum 0.0
-  foreach item $arrivals {
-    set sum [expr {$sum + [lindex $item 1]}]
+  set master [[ord::get_db] findMaster $slower]
+  if {$master eq "NULL" || [footprint $master] ne [footprint [$inst getMaster]]} {
+    return ""
   }
-  set mean [expr {$sum / [llength $arrivals]}]
-  set worst [lindex [lsort -real -decreasing -index 1 $arrivals] 0]
-  return [list $mean [expr {[lindex $worst 1] - $mean}] [get_full_name [lindex $worst 0]]]
+  return $master
 }
-proc clock_driver {pin} {
-  set net [get_nets -of_objects $pin]
-  return [lindex [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]] 0]
-}
-set skew_limit 45.0
-set hold_before [list [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
-set skew_swaps {}
-foreach clock [all_clocks] {
-  set clock_name [get_property $clock name]
-  set arrivals [clock_arrivals $clock]
-  if {![llength $arrivals]} {
-    utl::error FLW 979 "No register is clocked by $clock_name"
-  }
-  lassign [latest_after_mean $arrivals] mean latest latest_pin
-  utl::info FLW 980 "$clock_name: mean register arrival [format %.1f $mean] ps, latest\
- [format %.1f $latest] ps after it ($latest_pin)"
-  foreach item $arrivals {
-    lassign $item pin arrival
-    if {$arrival - $mean <= $skew_limit} {
-      continue
+
+# Clock cells from the clock port down to a clock pin: buffers, inverters and clock gates
+proc clock_path {pin} {
+  set cells {}
+  while {1} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
     }
-    set leaf [clock_driver $pin]
-    set parent [clock_driver [get_pins -of_objects $leaf -filter "direction == input"]]
-    foreach cell [list $leaf $parent] {
-      set inst [sta::sta_to_db_inst $cell]
-      set master [faster_variant $inst]
-      if {$master ne ""} {
-        dict set skew_swaps $inst [list [$inst getMaster] $master]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+    } else {
+      set pin [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $pin] != 1} {
+        utl::error FLW 983 "Clock cell [get_full_name $cell] has [llength $pin] inputs"
+      }
+    }
+    set cells [linsert $cells 0 [get_full_name $cell]]
+  }
+  return $cells
+}
+
+set register_pins [register_clock_pins]
+set clock_paths {}
+foreach pin $register_pins {
+  dict set clock_paths [get_full_name $pin] [clock_path $pin]
+}
+set sram_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == clk"] {
+      foreach cell [clock_path $pin] {
+        dict set sram_cells $cell 1
       }
     }
   }
 }
-dict for {inst masters} $skew_swaps {
-  $inst swapMaster [lindex $masters 1]
-}
-set hold_after [list [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
-if {[lindex $hold_after 0] < [lindex $hold_before 0] || [lindex $hold_after 1] < [lindex $hold_before 1]} {
-  utl::warn FLW 981 "Clock swaps took back: worst hold $hold_before ps before, $hold_after after"
-  dict for {inst masters} $skew_swaps {
-    $inst swapMaster [lindex $masters 0]
+
+# Register arrivals, as a dict from {clock corner} to a dict from pin name to delay
+proc register_arrivals {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    dict for {key delay} [pin_insertion_delay $pin] {
+      dict set arrivals $key [get_full_name $pin] $delay
+    }
   }
-} else {
-  foreach clock [all_clocks] {
-    lassign [latest_after_mean [clock_arrivals $clock]] mean latest latest_pin
-    utl::info FLW 982 "[get_property $clock name]: [dict size $skew_swaps] clock buffers moved to a faster Vt\
- over all clocks; latest register [format %.1f $latest] ps after the mean ($latest_pin)"
+  return $arrivals
+}
+proc skew_summary {arrivals} {
+  set lines {}
+  dict for {key delays} $arrivals {
+    set values [dict values $delays]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend lines [format "%s %s: %d registers, %.1f/%.1f/%.1f ps (min/mean/max), skew %.1f ps,\
+ latest %.1f ps after the mean" {*}$key [llength $values] $low $mean $high [expr {$high - $low}] \
+      [expr {$high - $mean}]]
+  }
+  return [join $lines "\n"]
+}
+
+sta::find_timing
+set arrivals [register_arrivals $register_pins]
+foreach clock [all_clocks] {
+  if {![dict exists $arrivals [list [get_property $clock name] slow]]} {
+    utl::error FLW 979 "No register is clocked by [get_property $clock name] at SS"
+  }
+}
+utl::info FLW 980 "Register skew before the ECO:\n[skew_summary $arrivals]"
+set skew_swaps 0
+set settled {}
+foreach round {1 2 3 4 5 6 7 8} {
+  set swaps {}
+  dict for {key delays} $arrivals {
+    if {[lindex $key 1] ne "slow"} {
+      continue
+    }
+    set values [dict values $delays]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$high - $low > $skew_target} {
+      set late_bound [expr {min($mean + $late_limit, ($low + $high + $skew_target) / 2)}]
+      set early_bound [expr {$late_bound - $skew_target}]
+    } else {
+      set late_bound [expr {$mean + $late_limit}]
+      set early_bound [expr {$low - 1.0}]
+    }
+    # Earliest and latest register under each clock cell
+    set below_min {}
+    set below_max {}
+    dict for {name delay} $delays {
+      foreach cell [dict get $clock_paths $name] {
+        if {![dict exists $below_min $cell] || $delay < [dict get $below_min $cell]} {
+          dict set below_min $cell $delay
+        }
+        if {![dict exists $below_max $cell] || $delay > [dict get $below_max $cell]} {
+          dict set below_max $cell $delay
+        }
+      }
+    }
+    dict for {name delay} $delays {
+      if {$delay > $late_bound} {
+        set side late
+      } elseif {$delay < $early_bound} {
+        set side early
+      } else {
+        continue
+      }
+      foreach cell [dict get $clock_paths $name] {
+        if {[dict exists $swaps $cell]} {
+          break
+        }
+        if {[dict exists $sram_cells $cell] || [dict exists $settled $cell]} {
+          continue
+        }
+        if {$side eq "late" && [dict get $below_min $cell] <= $mean} {
+          continue
+        }
+        if {$side eq "early" && [dict get $below_max $cell] >= $mean} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells $cell]]
+        set master [expr {$side eq "late" ? [faster_variant $inst] : [slower_variant $inst]}]
+        if {$master ne ""} {
+          dict set swaps $cell [list $inst [$inst getMaster] $master]
+          break
+        }
+      }
+    }
+  }
+  if {![dict size $swaps]} {
+    break
+  }
+  set kept {}
+  set refused {}
+  dict for {cell swap} [lsort -stride 2 -index 0 $swaps] {
+    lassign $swap inst old_master new_master
+    dict set settled $cell 1
+    set hold_before [list [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+    $inst swapMaster $new_master
+    set hold_after [list [worst_slack -min -corner slow] [worst_slack -min -corner fast]]
+    set held 1
+    foreach was $hold_before now $hold_after {
+      if {$now < min($was, $hold_floor)} {
+        set held 0
+      }
+    }
+    if {$held} {
+      lappend kept $cell
+    } else {
+      $inst swapMaster $old_master
+      lappend refused $cell
+    }
+  }
+  incr skew_swaps [llength $kept]
+  set arrivals [register_arrivals $register_pins]
+  utl::info FLW 982 "Clock round $round: [llength $kept] clock cells moved to another Vt ([join $kept {, }]),\
+ [llength $refused] kept for hold ([join $refused {, }])\n[skew_summary $arrivals]"
+}
+utl::info FLW 984 "Register skew after $skew_swaps clock cell swaps:\n[skew_summary $arrivals]"
+dict for {key delays} $arrivals {
+  set values [dict values $delays]
+  set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  if {[lindex $key 1] eq "slow" && $skew > $skew_target} {
+    utl::warn FLW 985 "[lindex $key 0] register skew at SS stays above $skew_target ps"
   }
 }
 

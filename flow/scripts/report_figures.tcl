@@ -297,31 +297,8 @@ detail "cells and taps [format %.0f $cell_area] um2, macros [format %.0f $macro_
  [format %.0f $core_area] um2 (fill and decap are free space)"
 
 # Clock insertion delay at register clock pins
-# The insertion delay of a pin is the midpoint of its early and late arrival of the rising clock edge,
-# which takes out the symmetric 5% derate. Clocks that reach a pin inverted are left out.
 sta::find_timing
-proc insertion_delays {pins} {
-  set found {}
-  foreach pin $pins {
-    set vertex [lindex [$pin vertices] 0]
-    set times {}
-    foreach side {min max} {
-      set paths [$vertex path_iterator rise $side]
-      while {[$paths has_next]} {
-        set path [$paths next]
-        if {[regexp {^\S+ (\S+) \^\S+ (\S+) \^ \(clock (prop|ideal)\)} [$path tag] -> corner clock]} {
-          dict lappend times [list $clock $corner] [$path arrival]
-        }
-      }
-      $paths finish
-    }
-    dict for {key values} $times {
-      set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 * 1e12}]
-      dict lappend found $key $middle
-    }
-  }
-  return $found
-}
+source $::env(VBR_ROOT)/flow/scripts/clock_insertion.tcl
 
 set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
 set gate_pins [get_pins -quiet -of_objects $gates -filter "lib_pin_name == CLK"]
@@ -332,13 +309,7 @@ foreach inst [$block getInsts] {
   }
 }
 set sram_pins [get_pins -quiet -of_objects $srams -filter "lib_pin_name == clk"]
-set register_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  set cell_name [get_property [$pin instance] ref_name]
-  if {![string match ICG* $cell_name] && ![string match fakeram* $cell_name]} {
-    lappend register_pins $pin
-  }
-}
+set register_pins [register_clock_pins]
 
 set register_delays [insertion_delays $register_pins]
 set gate_delays [insertion_delays $gate_pins]
