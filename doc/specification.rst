@@ -808,11 +808,14 @@ every port has margin.
 Threshold voltages
 ------------------
 
-Synthesis maps to LVT, RVT and SLVT cells at the slow corner, with no order among them and no margin
-rule. The flops are LVT, and the clock trees use LVT buffers. The repairs after placement, after the tree
-and after global routing size cells among the same three. The ECO stage on the routed database moves the
-leaf buffer of each late clock branch, and that buffer's driver, to the next faster Vt, and does the same
-for the cells of setup paths within 10 ps of the period. SLVT is held to at most 25% of all cells for the
+Synthesis maps to LVT, RVT and SLVT cells at the slow corner, with no order among them and no margin rule.
+The flops are LVT, and the clock trees are built of LVT buffers. The repairs after placement, after the tree
+and after global routing size cells among the same three. The ECO stage on the routed database measures the
+register skew of each clock at SS as ``make figures`` does and aims at 70 ps, 15 ps inside the skew between
+gated branches of section Timing budgets, with no register more than 45 ps after the mean: it moves the
+clock cell nearest the root over a late branch to the next faster Vt and over an early branch to the next
+slower, so long as worst hold at SS and FF stays above 10 ps or does not fall. It moves the cells of setup
+paths within 10 ps of the period to the next faster Vt. SLVT is held to at most 25% of all cells for the
 product's leakage budget, as ``make figures`` measures. The kit has the slow corner only at 100 C, and no
 cold corner is checked, though high-Vt cells at low supply can be slower when cold (integration notes,
 section Estimates and open checks).
@@ -939,15 +942,16 @@ Clock tree
 Both clocks enter on the south edge, west of the macro row. Each gets one tree of large LVT buffers (BUFx12,
 BUFx8 and BUFx4) whose wires are estimated on M5. The 40 clock gates of ``core_clk`` sit on a branch of their
 own that the tree builder balances early, so that the registers behind a gate see about the same insertion
-delay as the free ones. Leaf clusters hold at most 12 sinks within 25 um. Every legalization from detailed
-placement on keeps 18 free sites on each side of a clock gate and 4 beside a tree buffer: each register-file
-word's flops lie across the whole register file, so the 32 word gates and their root buffers would
-otherwise crowd one spot at its centre, where detailed routing spent hours. Repair and legalization move flops
-after the tree is built, so ``flow/scripts/clock_sinks.tcl`` moves any sink that ends up more than 20 um
+delay as the free ones. That balance is coarse, and the ECO stage evens the branches on the routed database by
+Vt (section Threshold voltages). Leaf clusters hold at most 12 sinks within 25 um. Every legalization from
+detailed placement on keeps 18 free sites on each side of a clock gate and 4 beside a tree buffer: each
+register-file word's flops lie across the whole register file, so the 32 word gates and their root buffers
+would otherwise crowd one spot at its centre, where detailed routing spent hours. Repair and legalization move
+flops after the tree is built, so ``flow/scripts/clock_sinks.tcl`` moves any sink that ends up more than 20 um
 from its leaf onto a nearer leaf of the same branch and depth, or onto a copy of its leaf placed beside it,
 after the tree's repair and again before global routing. With extracted parasitics (run 12 eco) the 5,027
-``core_clk`` registers arrive within 51.1 ps of each other at SS (303.9 to 355.0 ps) and within 45.6 ps at
-FF, the 140 ``cfg_clk`` registers within 3.2 ps, and the slowest clock edge at a register is 34.2 ps at TT.
+``core_clk`` registers arrive within 51.1 ps of each other at SS (303.9 to 355.0 ps) and within 45.6 ps at FF,
+the 140 ``cfg_clk`` registers within 3.2 ps, and the slowest clock edge at a register is 34.2 ps at TT.
 
 The SRAM clock pins are taken off the clock net before the tree is built, since the builder would give them
 a separate macro tree that it balances apart from the registers. Afterwards each macro gets a BUFx8 of its
