@@ -37,21 +37,33 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [$inst getMaster]]
 }
 
-# Faster Vt variant of a cell with the same outline and pins, or ""
-proc faster_variant {inst} {
+# Variant of a cell at another Vt with the same outline and pins, or "" if there is none or the flow's
+# dont-use list holds it (every clock gate, for one)
+proc vt_variant {inst steps} {
   set name [[$inst getMaster] getName]
-  if {[string match *_ASAP7_75t_R $name]} {
-    set faster [string map {_ASAP7_75t_R _ASAP7_75t_L} $name]
-  } elseif {[string match *_ASAP7_75t_L $name]} {
-    set faster [string map {_ASAP7_75t_L _ASAP7_75t_SL} $name]
-  } else {
-    return ""
+  foreach {from to} $steps {
+    if {![string match *_ASAP7_75t_$from $name]} {
+      continue
+    }
+    set other [regsub "_ASAP7_75t_$from\$" $name "_ASAP7_75t_$to"]
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $other]} {
+        return ""
+      }
+    }
+    set master [[ord::get_db] findMaster $other]
+    if {$master eq "NULL" || [footprint $master] ne [footprint [$inst getMaster]]} {
+      return ""
+    }
+    return $master
   }
-  set master [[ord::get_db] findMaster $faster]
-  if {$master eq "NULL" || [footprint $master] ne [footprint [$inst getMaster]]} {
-    return ""
-  }
-  return $master
+  return ""
+}
+proc faster_variant {inst} {
+  return [vt_variant $inst {R L L SL}]
+}
+proc slower_variant {inst} {
+  return [vt_variant $inst {SL L L R}]
 }
 
 # Register skew. make figures holds each clock's register skew at SS (latest minus earliest register
@@ -69,22 +81,6 @@ source $::env(VBR_ROOT)/flow/scripts/clock_insertion.tcl
 set skew_target 70.0
 set late_limit 45.0
 set hold_floor 10.0
-
-proc slower_variant {inst} {
-  set name [[$inst getMaster] getName]
-  if {[string match *_ASAP7_75t_SL $name]} {
-    set slower [string map {_ASAP7_75t_SL _ASAP7_75t_L} $name]
-  } elseif {[string match *_ASAP7_75t_L $name]} {
-    set slower [string map {_ASAP7_75t_L _ASAP7_75t_R} $name]
-  } else {
-    return ""
-  }
-  set master [[ord::get_db] findMaster $slower]
-  if {$master eq "NULL" || [footprint $master] ne [footprint [$inst getMaster]]} {
-    return ""
-  }
-  return $master
-}
 
 # Clock cells from the clock port down to a clock pin: buffers, inverters and clock gates
 proc clock_path {pin} {
