@@ -6,21 +6,77 @@ returns the 3x3 interfacing conductance and the history currents for the next st
 machine's rotor fluxes, torque, speed and angle by the trapezoidal rule. It is one flat hard macro in ASAP7
 at 900 MHz with six SRAM macros and three multiply-accumulate lanes, carrying six machines per step.
 
-**Release 1.2.1 passed sign-off on its release run (run 24), with one miss open on a clean rebuild.**
-It lays out release 1.2's RTL again with a flow that keeps the SRAM pin channels free of logic through
-the clock tree and pads the clock gates and tree buffers. Run 24's `make signoff` ended in SIGNOFF PASS
-from the command, after one whole run with `--record` renewed the record, and the project's own scripts
-passed on its final database. Run 24 ran in a fresh clone whose `build/` held an earlier run's files,
-though every stage ran again. A clean checkout with an empty `build/` (run 25, the same inputs) also
-passed sign-off but missed the clock-skew bar of `make figures` (90.7 ps against 85), since detailed
-routing does not repeat exactly. That miss stands in `signoff/pending` (section Release 1.2.1, Open). Release 1.2 (run 21), a metal-only
-change of release 1.1's layout, is not signed off, since its floorplan check finds a clock gate in an
-SRAM pin channel.
+**Release 1.2.2 is signed off.** A clean checkout at b159211 with an empty `build/` (run 28, 8 threads)
+ran `make signoff` to SIGNOFF PASS (29 checks, none open), and the project's own scripts passed on its
+final database, `make figures` with a `core_clk` register skew of 68.5 ps at SS against 85 ps. Release
+1.2.2 is release 1.2.1's layout with an ECO stage that holds the register skew: it measures the skew on
+the routed database as `make figures` does and moves the clock-tree cell over a late branch to a faster
+Vt and over an early one to a slower Vt (four cells in run 28). Release 1.2.1 (run 24) passed on its own
+release run, but a clean rebuild of it (run 25) missed the skew bar (90.7 ps), which release 1.2.2 mends.
+Release 1.2 (run 21), a metal-only change of release 1.1's layout, is not signed off, since its floorplan
+check finds a clock gate in an SRAM pin channel.
 
-![Routed design, run 24](runs/vbr_engine_routed.png)
+![Routed design, run 28](runs/vbr_engine_routed.png)
 
-The L-shaped block after routing (run 24, release 1.2.1): the SRAM row on the south edge of the long arm,
-the notch for the shaft model in the north-east corner, and the M5 to M9 supply grid over the logic.
+The L-shaped block after routing (run 28, release 1.2.2, whose routes equal run 24's): the SRAM row on
+the south edge of the long arm, the notch for the shaft model in the north-east corner, and the M5 to M9 supply grid over the logic.
+
+## Release 1.2.2
+
+Release 1.2.2 has release 1.2.1's RTL (422a532), floorplan, placement, clock tree and routes. Only the
+ECO stage on the routed database differs (`flow/scripts/eco.tcl`, commits 1676d32 and b159211):
+
+- It measures each clock's register arrivals at SS as `make figures` does (the midpoint of the early and
+  late arrival, clock gates and SRAMs left out, `flow/scripts/clock_insertion.tcl`) and aims at 70 ps of
+  skew, with no register more than 45 ps after the mean. The tree balances the gated branches only
+  coarsely (lane 0's gated registers arrive first and lane 2's last), and the ECO stage used to move only
+  branches more than 45 ps late, so nothing held the skew to its bar.
+- Each round moves the clock cell nearest the root whose registers all lie on one side of the mean: over
+  a late branch to the next faster Vt, over an early one to the next slower. Cells that clock an SRAM keep
+  their Vt, and no cell is moved to a variant on the flow's dont-use list (clock gates stay LVT, the only
+  gate the simulations model). A swap is taken back if it leaves the worst hold on the flow constraints at
+  SS or FF below 10 ps and below its value before.
+
+Release 1.2.2's stage inputs are those of b159211, and the commits after it change documents and records
+only. Run 28 is its release run: a clean checkout at b159211 with an empty `build/` and 8 threads, `make
+signoff`. Its routed database before the ECO equals run 24's byte for byte. The ECO stage moved four
+cells. Three over late registers went to SLVT: the root of lane 2's gated tree
+(`clkbuf_0_g_lane[2].u_lane.gated_clk`), a register-tree buffer (`clkbuf_3_4_0_core_clk_regs`) and a leaf
+(`clkbuf_leaf_6_core_clk`). The leaf of the earliest register, a spare flop at 303.9 ps
+(`clock_sink_leaf_5`), went to RVT. The whole sign-off run ended in SIGNOFF PASS, 29 checks passed and
+none open, record 20 of 20 against run 24's, and `make signoff-own` passed: the floorplan check on the
+final database, the scan flush of all eight chains, `make figures`, the four-state simulation and `make
+check-modes`. On run 25's routed database, whose routes differ, the same ECO stage moves 28 cells in
+seven rounds and takes the skew from 90.7 to 69.8 ps. Records: `runs/release_1_2.rst` (section Release
+1.2.2), `runs/runs.rst`.
+
+| Figure (sign-off unless named) | Release 1.2.1 (run 24) | Release 1.2.2 (run 28) |
+|---|---|---|
+| Clock skew, `core_clk` SS / TT / FF (`make figures`) | 79.8 / 72.2 / 68.0 ps | 68.5 / 65.6 / 64.4 ps (limit 85) |
+| Mean register insertion, `core_clk` SS | 351.8 ps | 350.9 ps |
+| Port registers around the mean, `core_clk` `func` SS | 39.3 ps | 38.4 ps (limit 55.6) |
+| Clock cells moved by the ECO | 0 | 4 (3 to SLVT, 1 to RVT) |
+| Setup, SS, `func` / `shift` / `capture` | +38.1 / +860.0 / +860.0 ps | +38.1 / +860.0 / +860.0 ps |
+| Hold, FF, `func` / `shift` / `capture` | +11.6 / +9.5 / +9.5 ps | +11.6 / +8.6 / +8.6 ps |
+| Hold, SS, every mode | +26.3 ps | +24.8 ps |
+| Power on the workload at TT (estimate) | 36.25 mW (clock 3.65 mW) | 36.26 mW (clock 3.66 mW) |
+| Placed cells, wire | 49,092, 490,298 um | 49,092, 490,298 um |
+| Flow from synthesis to the ECO's GDS, wall | 6,842 s | 6,692 s (detailed routing 5,251 s) |
+| Sign-off | SIGNOFF PASS on run 24; a clean rebuild (run 25) missed the skew of `make figures` | SIGNOFF PASS and own scripts pass, from a clean checkout |
+
+Open:
+
+- The least hold fell by 0.9 ps at FF in `shift` and `capture` (+9.5 to +8.6 ps, the input path from
+  `shaft_in_data[7]` to `u_shaft_port.in_entry[39]`). The input delays count from the mean register
+  arrival, which the ECO's moves lowered, so the data arrives earlier while that register's clock did not
+  move. The ECO stage checks only the worst hold on the flow constraints (+5.0 ps at FF on another path,
+  unchanged), so it did not see this path fall.
+- The first clean run with the new stage (run 26, at 1676d32) moved lane 2's clock gate to
+  `ICGx1_ASAP7_75t_SL`, a dont-use cell with no simulation model, and `make scan-flush` stopped on it;
+  b159211 mends that. Its sign-off run had passed.
+- Detailed routing repeated run 24's exactly in runs 26 and 28, each with 8 threads on 8 cores of their
+  own. Run 25, whose 8 threads shared 7 cores with other runs, did not. The ECO stage now absorbs such a
+  difference in the skew; the other figures of a routing that differs were seen only on run 25.
 
 ## Release 1.2.1
 
@@ -74,7 +130,7 @@ and FF. Records: `runs/release_1_2.rst` (section Release 1.2.1), `runs/runs.rst`
 | Detailed routing, wall | 8,090 s, 21 passes | | 5,403 s, 9 passes |
 | Flow from synthesis to the ECO's GDS, wall | 9,182 s | 8,212 s | 6,842 s |
 | Floorplan check on the final database | fails (1 cell in a pin channel) | fails (the same cell) | passes |
-| Sign-off | SIGNOFF PASS | not signed off | SIGNOFF PASS and own scripts pass on run 24; a clean rebuild (run 25) misses the clock skew of `make figures` (`signoff/pending`) |
+| Sign-off | SIGNOFF PASS | not signed off | SIGNOFF PASS and own scripts pass on run 24; a clean rebuild (run 25) misses the clock skew of `make figures`, mended in release 1.2.2 |
 
 The capture mode's crossing exceptions, measured on run 24's routed database with the flow's extraction
 (`make crossing-hold`): with them, hold at the 48 core endpoints is +33.5 ps at FF and +76.1 ps at SS;
@@ -86,17 +142,9 @@ Open:
 - 88 more endpoints fall under the unchanged 21 exceptions than in run 21 (14,188 against 14,100), with
   16 more timed endpoints. The clock gates' SE pins now in the scan-enable exceptions are among them, but
   the endpoints were not identified one by one. The record was renewed for them.
-- `make signoff` from a clean checkout does not pass every time. Run 25, a clean checkout at 598fdd5
-  (the same stage inputs) with an empty `build/`, reached a global-route database equal to run 24's in
-  every cell, place and signal connection, but detailed routing differed from its first pass on, and the
-  clock wires with it. Its whole sign-off run ended in SIGNOFF PASS (29 checks, record 20 of 20 against
-  run 24's), and the floorplan check, the scan flush, the four-state simulation and `make check-modes`
-  passed, but `make figures` failed the clock skew of `core_clk` at SS: 90.7 ps against the
-  specification's 85 ps (run 24: 79.8 ps). The same lane 2 register is the latest in both runs, 44.4 ps
-  after the mean in run 25 and 35.2 ps in run 24. The skew has less than 6 ps of margin to the router's
-  spread, and the ECO stage speeds up only clock branches more than 45 ps late, so it changed nothing.
-  The miss stands in `signoff/pending`. A fix would hold the ECO's late-branch swaps to the skew bar
-  itself (both sides of the mean), which no run has tried yet.
+- A clean rebuild of release 1.2.1 (run 25, a clean checkout at 598fdd5 with an empty `build/`) reached a
+  global-route database equal to run 24's, but its detailed routing differed, and `make figures` failed
+  the `core_clk` skew at SS (90.7 ps against 85). Release 1.2.2 mends the cause in the ECO stage.
 
 ## Release 1.2
 
@@ -265,24 +313,24 @@ an estimate.
 
 ## Targets and results
 
-All figures are from release 1.2.1's run (run 24, sign-off with `--record` on its final database) unless
-the row says otherwise. Earlier releases' are in their sections and in `runs/release.rst`.
+All figures are from release 1.2.2's run (run 28, `make signoff` from a clean checkout) unless the row
+says otherwise. Earlier releases' are in their sections and in `runs/release.rst`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Throughput | at most 900 cycles a step, 2 machines a lane | 888 cycles, 2 machines a lane | sign-off, bench `+test=workload` |
 | Latency without contention | at most 80 cycles | 48 cycles | sign-off, bench `+test=latency` |
 | Setup at SS, 5% OCV | no negative slack | +38.1 ps (`func`, SS) | sign-off |
-| Hold at SS and FF | no negative slack | `shift` and `capture` +9.5 ps at FF (an input port, `shaft_in_data[7]`), `func` +11.6 ps; +18.5 ps (TT) and +26.3 ps (SS) in every mode | sign-off |
+| Hold at SS and FF | no negative slack | `shift` and `capture` +8.6 ps at FF (an input port, `shaft_in_data[7]`), `func` +11.6 ps; at least +18.1 ps (TT) and +24.8 ps (SS) in every mode | sign-off |
 | Slew, capacitance | within the Liberty limits at every corner | no pin over | sign-off |
 | Clock-pin slew | at most 60 ps at TT | 34.4 ps | sign-off |
 | Accumulate loop at SS, no exception | met | +190.8 ps worst lane, no exception | `make figures` |
 | SLVT share | at most 25% of cells | 6.8% | `make figures` |
 | Cells | about 50,000 placed | 49,092 placed (581 of them spare cells), 45,248 after synthesis | sign-off |
-| Starting utilization | 54% | 54.2% of the L-shaped core from synthesis in run 10, 58.0% after routing | runs 10 and 24 |
+| Starting utilization | 54% | 54.2% of the L-shaped core from synthesis in run 10, 58.0% after routing | runs 10 and 28 |
 | Die area | at most 22,538.8 um2 (frozen outline) | 22,539 um2 bounding box | sign-off |
-| Clock skew, `core_clk` | at most 85 ps (specification, Timing budgets) | 79.8 ps at SS, 68.0 ps at FF; mean insertion 351.8 ps at SS; a clean rebuild of the same inputs (run 25) reads 90.7 ps at SS and misses | `make figures` |
-| Port registers around the mean | sign-off's port skew | 41.1 ps at SS (limit 55.6) | sign-off |
+| Clock skew, `core_clk` | at most 85 ps (specification, Timing budgets) | 68.5 ps at SS, 64.4 ps at FF; mean insertion 350.9 ps at SS | `make figures` |
+| Port registers around the mean | sign-off's port skew | 38.4 ps at SS in `func` (limit 55.6) | sign-off |
 | Signal layers | M1 to M7, M8 and M9 for power | routed on M2 to M7, 490,298 um, no router marker | sign-off |
 | Static IR drop | within 3% per rail, shared with the chip grid | 0.86% VDD, 0.79% VSS (estimate: SRAM power from Liberty and the specification's figures) | sign-off |
 | Power | | 36.3 mW on the workload at TT (estimate, same reason) | sign-off |
@@ -290,13 +338,13 @@ the row says otherwise. Earlier releases' are in their sections and in `runs/rel
 | Bench, coverage, mutants | pass | pass: 16 of 16 items, lines 100%, branches 99.5%, mutants 30 of 30 and 17 of 20 | sign-off |
 | Scan | full scan, 8 chains | 5,171 flops on 8 chains in clock-tree order, flushed on the final netlist | `make scan-flush` |
 | Scan modes timed | every scan flop clocked in shift and capture | `shift` and `capture` at SS, TT and FF with no unconstrained endpoint; shift setup +860.0 ps (SS) | sign-off, `make check-modes` |
-| Record | figures within 2% of `runs/signoff.csv` | renewed by run 24's whole run with `--record`; the release run compares with it | sign-off |
-| Hand-off views | each passes its own check | HANDOFF PASS: inputs, netlist, LEF, Liberty at SS, TT and FF (-6.0 to +7.0 ps of sign-off's port slacks, tolerance 10 ps); each check fails on its spoiled copy | `make handoff` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in `func`, `shift` and `capture`, and the release bars pass | sign-off, `--release` |
+| Record | figures within 2% of `runs/signoff.csv` | renewed by run 24's whole run with `--record`; run 28's whole run compares with it, 20 of 20 | sign-off |
+| Hand-off views | each passes its own check | HANDOFF PASS: inputs, netlist, LEF, Liberty at SS, TT and FF (-5.6 to +7.0 ps of sign-off's port slacks, tolerance 10 ps); each check fails on its spoiled copy; built from run 26b, whose final database equals run 28's | `make handoff` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in `func`, `shift` and `capture` at SS, TT and FF, in run 28's `make signoff` from a clean checkout; `--release` not yet run on release 1.2.2 | sign-off |
 
 The release has four exit criteria. Sign-off passes on the block. The accumulate loop meets setup at SS
 with OCV and no timing exception. The SLVT share is at most 25% of the cells. The sustained workload shows
-two machines per lane in each step of at most 900 cycles. Run 24, the layout of release 1.2.1, meets all
+two machines per lane in each step of at most 900 cycles. Run 28, the layout of release 1.2.2, meets all
 four with SIGNOFF PASS, +190.8 ps on the accumulate loop, an SLVT share of 6.8% and 888 cycles a step.
 
 The block is flat, so there is no hierarchy to time across and no partition of its own to sign off.
@@ -310,7 +358,7 @@ Checks that are skipped or limited:
 - Capture at speed (launch on capture at 900 MHz) is not timed: the `capture` mode is stuck-at capture
   at the tester's 100 MHz, with one clock pulsed per capture cycle (integration notes, section Scan).
   Pulsing both would miss hold at the 48 core flops behind the register port's request by up to
-  123.7 ps at FF (run 24's routed database with the flow's extraction, `make crossing-hold`).
+  123.7 ps at FF (run 28's routed database with the flow's extraction, `make crossing-hold`; run 24's read the same).
 - Release 1.0 (run 13) timed no SE pin in any mode and no data path with the tester's clocks, and its
   stage check's `check_setup` test read an empty report in every mode (`runs/scan_modes.rst`). Both are
   mended from release 1.0.1 on.
@@ -342,7 +390,7 @@ self-checking testbench (12 runs against the model, with the review cases S1 to 
 the L floorplan with wire RC fitted to the extraction (`scripts/fit_wire_rc`), repair margins sized from
 run 10, clock sinks kept near their leaves, buffered scan outputs, a Vt-only ECO stage on the routed
 database, the hand-off views with their checks (`make handoff`), the integration notes, the release
-runs of releases 1.0, 1.0.1, 1.1 and 1.2.1, and the routing hot spot at the register file's clock gates
+runs of releases 1.0, 1.0.1, 1.1, 1.2.1 and 1.2.2, and the routing hot spot at the register file's clock gates
 (detailed routing 1 h 30 min at 8 threads in run 24, against 2 h 15 min in run 16).
 
 Open, none of them a target: capture at speed is not timed; the saturation unit negates an SRAM offset ahead of its capture register, so that read path
@@ -366,11 +414,11 @@ It runs the testbench, coverage, the mutation check and the flow through placeme
 check (and its failing case), the tester modes' stage check (`make check-modes`, and its failing case)
 and `signoff run --early` on the placed database.
 
-`make signoff` runs outside CI (2 h 30 min at 8 threads in run 24 to the end of the whole sign-off run, the
-flow alone 1 h 54 min). It
+`make signoff` runs outside CI (2 h 11 min at 8 threads in run 28 to the end of the whole sign-off run, the
+flow alone 1 h 51 min). It
 builds everything from a clean checkout to the final GDS: the flow (`make synth`, `floorplan`, `place`,
 `cts`, `grt`, `route`, `final`, `eco`, each saving its database under `build/flow`) lays out the RTL of
-`rtl/`, and the ECO stage moves clock buffers over late registers to a faster Vt on the routed database.
+`rtl/`, and the ECO stage evens the clock branches by Vt on the routed database.
 Then it runs `signoff run` over every group and the three modes, and runs the project's own scripts on
 the final netlist: `make check-floorplan-final` (the floorplan check on the final database, SRAM pin
 channels among its rules), `make scan-flush` (scan shift flush of every chain), `make figures` (SLVT
