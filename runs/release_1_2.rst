@@ -1,4 +1,4 @@
-Releases 1.2 and 1.2.1: STATUS.SATURATED (runs 18 to 25)
+Releases 1.2 to 1.2.2: STATUS.SATURATED (runs 18 to 28)
 ========================================================
 
 Release 1.2 adds the sticky flag STATUS.SATURATED and CONFIG.REVISION = 1 (interface specification,
@@ -461,3 +461,92 @@ SS      48 on ``core_clk``  +76.1 ps, 1 untimed                       -189.7 ps 
                                                                       all 48 missed
 SS      33 on ``cfg_clk``   +93.2 ps, 1 untimed                       +93.2 ps, none missed
 ======  ==================  ========================================  ========================================
+
+
+Release 1.2.2: the register skew held by the ECO (runs 26 to 28)
+-----------------------------------------------------------------
+
+Run 25 showed that nothing in the flow held the ``core_clk`` register skew to the 85 ps of ``make
+figures``. Its registers fall into groups by gated branch. Lane 0's gated tree arrived first at SS (about
+310 ps, 43 ps before the mean), lane 2's last (up to 394.1 ps, 40.4 ps after it), and one spare flop on a
+leaf of its own at 303.5 ps. The ECO stage moved clock buffers only over registers more than 45 ps after
+the mean, a figure set for the port skew, so it changed nothing in runs 24 and 25.
+
+The ECO stage now measures the register arrivals at SS as ``make figures`` does (the midpoint of the
+early and late arrival, clock gates and SRAMs left out, from ``flow/scripts/clock_insertion.tcl``, which
+both read) and aims at 70 ps. Each round takes the registers outside that window and moves the clock cell
+nearest the root whose registers all lie on the same side of the mean, a late branch to the next faster
+Vt and an early one to the next slower. A swap is taken back if it leaves the worst hold at SS or FF on
+the flow constraints below 10 ps and below its value before (1676d32).
+
+Run 26, a clean checkout at 1676d32 with an empty ``build/`` at 8 threads, passed the whole sign-off run
+(29 checks) and stopped in ``make scan-flush``::
+
+    Unknown module type: ICGx1_ASAP7_75t_SL
+
+The ECO had moved lane 2's clock gate to SLVT, a cell on the flow's dont-use list (``ICG*``) for which the
+flush and four-state simulations have no model. The variant lookup now returns no cell that the dont-use
+list holds, for the setup passes too (b159211). Run 26b is run 26's build with b159211's ECO stage, which
+ran again alone: SIGNOFF PASS and every own script passed. Run 27, a second clean checkout at 1676d32 at
+7 threads, routed differently (26,925 markers after pass 0 against 26,490) and was stopped in its sign-off
+run once run 26 had shown the clock gate's cell.
+
+The ECO stage at b159211 on each routed database, with the flow's extraction (run 27's at 1676d32):
+
+===============================  ============================  ===========
+Routed database                  ``core_clk`` skew at SS (ps)  Cells moved
+===============================  ============================  ===========
+run 24 (equal to runs 26, 28)    79.8 to 68.5                  4
+run 25                           90.7 to 69.8                  28
+run 27 (gate moved, 1676d32)     80.3 to 68.7                  4
+===============================  ============================  ===========
+
+On run 24's database three of the four cells lie over late registers and went to SLVT: the root of
+lane 2's gated tree (``clkbuf_0_g_lane[2]``), a register-tree buffer (``clkbuf_3_4_0_core_clk_regs``) and
+a leaf (``clkbuf_leaf_6_core_clk``). The fourth, the leaf of the earliest register (a spare flop at 303.9
+ps, ``clock_sink_leaf_5``), went to RVT. On run 25's the stage went down lane 2's gated tree to most of its leaves and slowed lane 0's root,
+and it took back one swap for hold (``clock_sink_leaf_2``). Setup in the flow's view rose from +39.0 to
++47.0 ps there, and the worst hold stayed at +6.2 ps.
+
+Run 28 is the release run of release 1.2.2: a clean checkout at b159211 with an empty ``build/``, 8
+threads on 8 cores of its own, ``make signoff``. Its detailed routing repeated run 24's pass for pass, and
+its routed database before the ECO equals run 24's byte for byte, as run 26's did. Run 25, whose 8 threads
+shared 7 cores with other runs, did not.
+
+================================  =============================================
+Stage                             Run 28
+================================  =============================================
+placement to global route         databases equal to run 24's
+detailed route                    5,251 s at 8 threads, 9 passes (26,490 to 0
+                                  markers, as run 24), no marker
+ECO                               4 cells to another Vt, ``core_clk`` skew at
+                                  SS 79.8 to 68.5 ps (flow's extraction)
+flow to the ECO's GDS             6,692 s (``make stage-times``)
+================================  =============================================
+
+The ECO's final database, DEF and netlist equal run 26b's byte for byte, and its SPEF and GDS differ only
+in their time stamps. The whole sign-off run ended in SIGNOFF PASS, 29 checks passed and none open, record
+20 of 20 against run 24's, and ``make signoff-own`` passed.
+
+======================================  ==============  ==============
+Figure (sign-off unless named)          Run 24          Run 28
+======================================  ==============  ==============
+clock skew, ``core_clk``, SS (figures)  79.8 ps         68.5 ps
+clock skew, ``core_clk``, FF (figures)  68.0 ps         64.4 ps
+mean register insertion, SS             351.8 ps        350.9 ps
+port skew, ``core_clk``, ``func``, SS   39.3 ps         38.4 ps
+setup, SS, ``func``                     +38.1 ps        +38.1 ps
+setup, SS, ``shift`` and ``capture``    +860.0 ps       +860.0 ps
+hold, FF, ``func``                      +11.6 ps        +11.6 ps
+hold, FF, ``shift`` and ``capture``     +9.5 ps         +8.6 ps
+hold, SS, every mode                    +26.3 ps        +24.8 ps
+power (estimate)                        36.25 mW        36.26 mW
+wire                                    490,298 um      490,298 um
+======================================  ==============  ==============
+
+Sign-off's least hold fell from +9.5 to +8.6 ps at FF in ``shift`` and ``capture``, on the same input
+path (``shaft_in_data[7]`` to ``u_shaft_port.in_entry[39]``). The input delays count from the mean
+register arrival, which fell by 0.8 ps at FF in the early analysis (the reference edge at 192.8 ps in run
+24, 192.0 ps in run 28), and the data arrived that much earlier. The capturing register's clock did not
+move. The ECO stage checks only the worst hold on the flow constraints (+5.0 ps at FF, another path), so
+it did not see this path fall.

@@ -34,6 +34,10 @@ Run     RTL                        Stage reached            WNS (ps)  TNS    Hol
 23      STATUS.SATURATED, 422a532  detailed route, stopped  +26.9     0      +12.0      0             not run  n/a   27,646 markers after pass 0
 24      STATUS.SATURATED, 422a532  release 1.2.1            +38.1     0      +9.5       0             0        58%   49,092, routed in 9 passes
 25      STATUS.SATURATED, 422a532  sign-off, figures fail   +39.0     0      +10.4      0             0        58%   clean rebuild, skew 90.7 ps
+26      STATUS.SATURATED, 422a532  sign-off, flush fails    +38.1     0      +8.6       0             0        58%   clock gate moved to SLVT
+26b     STATUS.SATURATED, 422a532  GDS, whole sign-off      +38.1     0      +8.6       0             0        58%   run 26 with b159211's ECO
+27      STATUS.SATURATED, 422a532  sign-off, stopped        +36.0     0      +3.7       0             not run  58%   7 threads, other routes
+28      STATUS.SATURATED, 422a532  release 1.2.2, clean     +38.1     0      +8.6       0             0        58%   49,092, 4 clock Vt swaps
 ======  =========================  =======================  ========  =====  =========  ============  =======  ====  =========================
 
 Up to run 6, WNS and hold are at placement with ideal clocks, hold the worst of SS and FF before the
@@ -64,7 +68,8 @@ Records:
 - ``spare_cells.rst``: runs 15 and 16, the spare-cell clusters.
 - ``clock_skew.rst``: runs 14 to 16, the sinks that set ``core_clk``'s skew and the steps that moved them.
 - ``scan_order.rst``: the chains in tree order, the hold margin and the hold buffers by load (runs 14 to 16).
-- ``release_1_2.rst``: runs 18 to 25, release 1.1 rebuilt from a clean checkout, the metal-only
-  change that adds STATUS.SATURATED with its release run, the pin channels kept through the tree, and
-  release 1.2.1, release 1.2's RTL laid out again with the clock cells padded.
+- ``release_1_2.rst``: runs 18 to 28, release 1.1 rebuilt from a clean checkout, the metal-only
+  change that adds STATUS.SATURATED with its release run, the pin channels kept through the tree,
+  release 1.2.1, release 1.2's RTL laid out again with the clock cells padded, and release 1.2.2, whose
+  ECO stage holds the register skew.
 - ``mutants.rst``: mutation survivors and the tests that answered them.
