@@ -9,14 +9,15 @@ resets and the test controls off the south edge. The block has one supply pair, 
 and two active-low resets, and it holds every port in a flop of its own.
 
 These notes give the top level what it needs to place, power, clock and time the block. Each figure
-names the run it comes from. The layout is run 24's, the release run of release 1.2.1, in which the flow
-ran every stage from synthesis through the ECO stage, and sign-off passed on the ECO's final database
-(SIGNOFF PASS). Its RTL is release 1.2's (commit 422a532), which adds STATUS[2] SATURATED and
-CONFIG[31:24] REVISION = 1 to the frozen RTL (commit a1f98f9) and its one change after the freeze (commit
-c3b5287, STAGING kept across resets). Every table below is measured on run 24's final database and its
-sign-off reports. Releases 1.0 to 1.2 carry older layouts, and release 1.2 was a metal-only change of
-release 1.1's layout that was not signed off. Section Estimates and open checks lists what rests on an
-estimate and what was not checked.
+names the run it comes from. The layout is run 28's, the release run of release 1.2.2. A clean checkout
+with an empty build directory ran ``make signoff`` at commit b159211, which took the flow from synthesis
+through the ECO stage, and sign-off passed on the ECO's final database (SIGNOFF PASS). Every table below
+is measured on run 28's final database and its sign-off reports. Release 1.2.2 differs from release 1.2.1
+only in the ECO stage, which moves four clock-tree cells to another Vt (section Clocks). The RTL is
+release 1.2's (commit 422a532), which adds STATUS[2] SATURATED and CONFIG[31:24] REVISION = 1 to the
+frozen RTL (commit a1f98f9) and keeps STAGING across resets (commit c3b5287). Releases 1.0 to 1.2 carry
+older layouts, and release 1.2 was not signed off. Section Estimates and open checks lists what rests on
+an estimate and what was not checked.
 
 
 Outline and keep-outs
@@ -60,7 +61,7 @@ neighbouring bits of a bus on different layers. On the vertical edges they are o
 run horizontally, and on the horizontal edges on M5 and M7, which run vertically, so a top-level wire
 reaches every pin straight from outside.
 
-The table lists the 431 signal ports of run 24 by bus. A position is the pin centre along its edge
+The table lists the 431 signal ports of run 28 by bus. A position is the pin centre along its edge
 (y on a vertical edge, x on a horizontal one). Every bus runs from bit 0 at its first position to its
 highest bit at its last.
 
@@ -115,7 +116,7 @@ The block has one supply pair, ``VDD`` and ``VSS``, which also feeds the six SRA
 power switch and no second domain. It is timed at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C). The grid runs from M1 and M2 rails through M5, M6 and M7 straps up to an M8 and M9 mesh, and the
 specification, section Power grid, gives every layer. The two top layers are these (from the grid script,
-positions from the database of run 24):
+positions from the database of run 28):
 
 .. list-table::
    :header-rows: 1
@@ -154,14 +155,14 @@ the chip's supply to every cell. The block's share is its measured drop, and the
 chip grid up to the M9 pins. With 0.70 V the limit is 21.0 mV.
 
 =====  ====================================================  ========================
-Rail   Block, from its M9 pins (run 24, estimate)            Left for the chip grid
+Rail   Block, from its M9 pins (run 28, estimate)            Left for the chip grid
 =====  ====================================================  ========================
 VDD    0.86%, 6.02 mV, worst at the parameter SRAM           2.14%, 15.0 mV
 VSS    0.79%, 5.55 mV, worst at the parameter SRAM           2.21%, 15.5 mV
 =====  ====================================================  ========================
 
-The analysis is static, at TT, with the activity of the workload run (36.25 mW in all, about 52 mA, run
-24's sign-off). The SRAMs count their Liberty power from the kit's typical-only views on that run plus
+The analysis is static, at TT, with the activity of the workload run (36.26 mW in all, about 52 mA, run
+28's sign-off). The SRAMs count their Liberty power from the kit's typical-only views on that run plus
 the specification's figures (1.5 mW for each 256x64 and 1.0 mW for each 128x64), 23.4 mW of the total.
 Both the drop and the current are therefore estimates.
 
@@ -173,12 +174,15 @@ Clocks
 ``cfg_clk`` (5.0 ns). The two are asynchronous, and the block needs no phase relation between them.
 ``cfg_clk`` may stop while no register-port request is open and neither reset pin is low.
 Both pins are on the south edge on M7, ``cfg_clk`` at x = 11.472 um and ``core_clk`` at x = 42.832 um.
-Each feeds a tree of LVT buffers inside the block. ``core_clk`` also reaches 40 clock gates and the six
-SRAM clock pins, each SRAM through a buffer of its own. Both clocks are constrained with a 50% duty
-cycle, and the least pulse-width slack is +468.9 ps at SS (run 24, sign-off).
+Each feeds a tree of LVT buffers inside the block, except for four cells of the ``core_clk`` tree that
+the ECO stage moved to another Vt to even the branches. On this layout
+``clkbuf_0_g_lane[2].u_lane.gated_clk``, ``clkbuf_3_4_0_core_clk_regs`` and ``clkbuf_leaf_6_core_clk``
+are SLVT, and ``clock_sink_leaf_5`` is RVT. ``core_clk`` also reaches 40 clock gates and the six SRAM
+clock pins, each SRAM through a buffer of its own. Both clocks are constrained with a 50% duty cycle,
+and the least pulse-width slack is +468.9 ps at SS (run 28, sign-off).
 
 Insertion delay is the clock arrival at the sink clock pins with extracted parasitics, with the clock pin
-driven by a ``BUFx2_ASAP7_75t_R`` as in the constraints, from ``make figures`` on run 24's final
+driven by a ``BUFx2_ASAP7_75t_R`` as in the constraints, from ``make figures`` on run 28's final
 database. The means of the registers equal sign-off's at every corner. The ``core_clk`` registers include
 the 83 spare flops (section Spare cells). The SRAM clock rows are estimates, since the kit gives the
 SRAMs a typical view only, whose clock pin load is used at every corner.
@@ -186,32 +190,32 @@ SRAMs a typical view only, whose clock pin load is used at every corner.
 ==========================  ======  =========  =========================  =========
 Sinks                       Corner  Count      Min, mean, max (ps)        Skew (ps)
 ==========================  ======  =========  =========================  =========
-``core_clk`` registers      SS      5,114      303.9, 351.8, 383.6        79.8
-``core_clk`` registers      TT      5,114      222.5, 257.9, 294.7        72.2
-``core_clk`` registers      FF      5,114      176.7, 205.7, 244.6        68.0
-``core_clk`` clock gates    SS      40         191.4, 260.2, 304.4
-``core_clk`` clock gates    TT      40         139.6, 186.7, 231.8
-``core_clk`` clock gates    FF      40         111.1, 146.7, 190.8
-``core_clk`` SRAM clocks    SS      6          245.1, 306.7, 340.2
-``core_clk`` SRAM clocks    TT      6          174.6, 237.6, 271.5
-``core_clk`` SRAM clocks    FF      6          137.6, 199.2, 232.7
+``core_clk`` registers      SS      5,114      310.7, 350.9, 379.2        68.5
+``core_clk`` registers      TT      5,114      226.9, 257.4, 292.4        65.6
+``core_clk`` registers      FF      5,114      179.3, 205.4, 243.6        64.4
+``core_clk`` clock gates    SS      40         191.4, 259.9, 293.5
+``core_clk`` clock gates    TT      40         139.7, 186.5, 224.7
+``core_clk`` clock gates    FF      40         111.1, 146.6, 186.8
+``core_clk`` SRAM clocks    SS      6          245.1, 306.8, 340.3
+``core_clk`` SRAM clocks    TT      6          174.7, 237.6, 271.5
+``core_clk`` SRAM clocks    FF      6          137.6, 199.3, 232.8
 ``cfg_clk`` registers       SS      140        84.4, 86.2, 87.7           3.2
 ``cfg_clk`` registers       TT      140        60.1, 61.9, 63.1           3.0
 ``cfg_clk`` registers       FF      140        46.4, 48.2, 49.3           3.0
 ==========================  ======  =========  =========================  =========
 
-The SRAM clocks arrive on average 45.1 ps before the registers' mean at SS, 20.3 ps at TT and 6.5 ps at
+The SRAM clocks arrive on average 44.1 ps before the registers' mean at SS, 19.8 ps at TT and 6.1 ps at
 FF (estimates, as the SRAM rows are). The clock tree aims them early on purpose, which gives the paths
 that read an SRAM more of the period (specification, section Clock tree).
 
 Every port budget below counts from the mean arrival at the block's registers, not from the clock pin. That
-mean is the latency that the top level balances against: 351.8 ps (SS), 257.9 ps (TT) and 205.7 ps (FF) for
-``core_clk``, and 86.2, 61.9 and 48.2 ps for ``cfg_clk`` (run 24). The top-level tree should bring the clock to each
+mean is the latency that the top level balances against: 350.9 ps (SS), 257.4 ps (TT) and 205.4 ps (FF) for
+``core_clk``, and 86.2, 61.9 and 48.2 ps for ``cfg_clk`` (run 28). The top-level tree should bring the clock to each
 neighbour's port flops at the same time as it reaches the block's registers, which means reaching the
 block's clock pin earlier by that latency. Any difference comes straight off the budget of one direction (a
 neighbour clocked late uses up the block's input budget and adds to its output budget by the same amount).
-The port registers of ``core_clk`` arrive within 39.3 ps of the mean at SS, 32.1 ps at TT and 34.2 ps at FF,
-and those of ``cfg_clk`` within 1.6 ps (run 24, sign-off, ``func`` mode). The specification plans for 30 ps (section
+The port registers of ``core_clk`` arrive within 38.4 ps of the mean at SS, 30.3 ps at TT and 33.4 ps at FF,
+and those of ``cfg_clk`` within 1.6 ps (run 28, sign-off, ``func`` mode). The specification plans for 30 ps (section
 Ports), and sign-off allows 5% of the period (55.6 ps and 250 ps).
 
 
@@ -222,7 +226,7 @@ The budgets are set in ``constraints/vbr_engine.func.sdc`` as input and output d
 register arrival of the port's clock. Every input is driven by a ``BUFx2_ASAP7_75t_R`` in the
 constraints, and every output drives 10 fF, the shaft outputs 5 fF. The specification, section Timing
 budgets, derives what each budget leaves inside the block. The slack columns are sign-off's figures in
-the ``func`` mode for run 24, setup at SS and hold at FF.
+the ``func`` mode for run 28, setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -238,26 +242,26 @@ the ``func`` mode for run 24, setup at SS and hold at FF.
      - core_clk
      - 500, 0
      - network solver
-     - +59.7 (1)
-     - +18.3
+     - +60.0 (1)
+     - +17.5
    * - network outputs: ``net_in_ready``, ``net_out_valid``, ``net_out_data``
      - core_clk
      - 500, 0
      - network solver
-     - +311.7
-     - +38.6
+     - +311.4
+     - +39.4
    * - shaft inputs: ``shaft_in_valid``, ``shaft_in_data``, ``shaft_out_ready``
      - core_clk
      - 390, 0
      - shaft model
-     - +138.5 (2)
-     - +20.1
+     - +138.8 (2)
+     - +19.2
    * - shaft outputs: ``shaft_in_ready``, ``shaft_out_valid``, ``shaft_out_data``
      - core_clk
      - 390, 0
      - shaft model
-     - +284.7
-     - +38.4
+     - +284.4
+     - +39.3
    * - register inputs: ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
      - cfg_clk
      - 2000, 0
@@ -274,14 +278,14 @@ the ``func`` mode for run 24, setup at SS and hold at FF.
      - chain's clock
      - 500, 0 (chains 0 to 6), 2000, 0 (chain 7)
      - tester
-     - +340.1
-     - +15.7
+     - +340.3
+     - +14.9
    * - scan outputs: ``scan_out``
      - chain's clock
      - 500, 0 (chains 0 to 6), 2000, 0 (chain 7)
      - tester
-     - +263.0
-     - +61.5
+     - +267.5
+     - +62.4
 
 (1) ``net_out_ready`` into an entry of the network output queue. (2) ``shaft_out_ready`` into
 the shaft output register. For inputs, sign-off lists the worst path of each endpoint, so an input
@@ -353,7 +357,7 @@ buffer and place), except the 83 spare flops, which are not scan flops and lie o
 Spare cells). The flag of STATUS.SATURATED and its register in each lane are scan flops like the others.
 Chains 0 to 6 hold the ``core_clk`` flops and chain 7 the ``cfg_clk`` flops, so no chain changes clock.
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and both ends of every chain lie near the south edge.
-The lengths are from the scan flush of the final netlist of run 24 (``make scan-flush``), which shifts a
+The lengths are from the scan flush of the final netlist of run 28 (``make scan-flush``), which shifts a
 stream through every chain.
 
 =====  ============  ======  =========
@@ -382,19 +386,19 @@ capture cycle pulses ``core_clk`` or ``cfg_clk``, never both, and the patterns m
 capture constraints therefore give the register port's crossing paths no hold relation. With both clocks
 pulsed, the 48 core flops that the request bundle and toggle reach would miss hold by up to 123.7 ps at FF
 (189.7 ps at SS), since ``core_clk`` reaches its registers well after ``cfg_clk`` reaches its own. The
-paths back to the configuration side would meet it (+40.9 ps at FF). These are run 24's figures on its
+paths back to the configuration side would meet it (+40.9 ps at FF). These are run 28's figures on its
 routed database with the extracted parasitics (``make crossing-hold``).
 In functional operation both pins must be held low. The specification, section Modes, gives the three modes.
 
-Sign-off times both tester modes at SS, TT and FF with every scan flop clocked (release 1.2.1, run 24):
+Sign-off times both tester modes at SS, TT and FF with every scan flop clocked (release 1.2.2, run 28):
 
 =========  ======================  ======================  ======================================
 Mode       Setup, SS               Hold, SS / FF           Worst hold endpoint at FF
 =========  ======================  ======================  ======================================
-shift      +860.0 ps               +26.3 / +9.5 ps         a shaft input register
+shift      +860.0 ps               +24.8 / +8.6 ps         a shaft input register
                                                            (``u_shaft_port.in_entry[39]``, D, from
                                                            ``shaft_in_data[7]``)
-capture    +860.0 ps               +26.3 / +9.5 ps         the same input path
+capture    +860.0 ps               +24.8 / +8.6 ps         the same input path
 =========  ======================  ======================  ======================================
 
 Capture at speed (launch on capture at 900 MHz) is not timed; a transition-fault test needs it first.
@@ -404,17 +408,17 @@ Spare cells
 ===========
 
 The block carries 83 clusters of spare cells for metal-only changes (581 cells, 1.2% of the placed
-cells, run 24). Each cluster holds one ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and
+cells, run 28). Each cluster holds one ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1`` and
 ``DFFHQNx1`` (all ``_ASAP7_75t_R``) and a ``TIELOx1_ASAP7_75t_R``; every input is tied low on the net
 ``spare_WHERE_N_low`` and every output is open. The cells are named ``spare_WHERE_N_KIND``. The gates
 and tie cells are dont_touch. The flop's clock pin is on ``core_clk`` (a leaf of the tree), its D on the
 tie net; it is a plain flop, not a scan flop, and outside the chains. A change reconnects inputs from the
 tie net and outputs to the nets it needs, in metal only. All 498 spare gates and flops are free in
-release 1.2.1 (``make figures``).
+release 1.2.2 (``make figures``).
 
 65 clusters lie on a 13 um grid over the L, wherever it is 4 um clear of the SRAMs, in nine rows from
 about y = 8.7 um to 112.7 um. 18 lie in rings of 10 um radius around the flops of the units where a late
-change is likeliest. Places of the ring clusters in run 24 (um, lower-left corner of the cluster's first
+change is likeliest. Places of the ring clusters in run 28 (um, lower-left corner of the cluster's first
 cell, from ``make figures``, which lists all 83):
 
 ==================  ==========================================================================
@@ -432,7 +436,7 @@ saturation unit     80 (115.3, 50.5), 81 (108.1, 54.0), 82 (101.0, 50.5)
 Estimates and open checks
 =========================
 
-The whole sign-off run on run 24 ends in SIGNOFF PASS: every check of the three modes at SS, TT and FF
+The whole sign-off run on run 28 ends in SIGNOFF PASS: every check of the three modes at SS, TT and FF
 passed, and nothing stands open. These figures rest on an estimate:
 
 .. list-table::
@@ -445,11 +449,11 @@ passed, and nothing stands open. These figures rest on an estimate:
      - The kit gives ``fakeram_256x64`` and ``fakeram7_128x64`` a typical view only. It is used at every
        corner with a 10% derate. The SRAM read and write paths, the SRAM clock insertion and the SRAM
        rows of the clock table rest on these views. The worst setup path of the block (+38.1 ps at SS,
-       run 24) runs from the sequencer's ``u_sequencer.row[118]`` to lane 0's ``g_lane[0].u_lane.b[10]``
+       run 28) runs from the sequencer's ``u_sequencer.row[118]`` to lane 0's ``g_lane[0].u_lane.b[10]``
        and meets no SRAM.
    * - SRAM power
      - Liberty power on the workload plus the specification's 1.5 mW and 1.0 mW per macro, 23.4 mW of the
-       36.25 mW (run 24). The power and the IR drop are estimates.
+       36.26 mW (run 28). The power and the IR drop are estimates.
    * - SRAM layout
      - The kit has no layout of either macro. The GDS carries both as empty cells, and DRC and LVS see
        them as their LEF pins. ``fakeram7_128x64`` has no simulation model in the kit, and every simulation
@@ -485,14 +489,14 @@ These checks did not run, or ran in part:
    * - Supply
      - IR drop is static. No dynamic drop was analysed.
    * - Flat timing at the top
-     - The block was timed alone, not inside a top level. Its least hold slack is +9.5 ps at FF (run 24), and a
+     - The block was timed alone, not inside a top level. Its least hold slack is +8.6 ps at FF (run 28), and a
        flat analysis of the top must time hold across the block's ports again with its SPEF.
 
 Hand-off views
 ==============
 
 ``make handoff`` builds the views from the final database of the ECO and from sign-off's last whole run
-into ``build/handoff/``, in about 20 minutes on four threads. None of them is committed. It first checks
+into ``build/handoff/``, in about 16 minutes on four threads. None of them is committed. It first checks
 that sign-off's run passed on this very database, GDS and constraints (``scripts/check_handoff_inputs``),
 and it stops at the first view whose check fails. ``build/handoff/SHA1SUMS`` lists the views. A flat
 top-level analysis reads the kit's own cell and SRAM views beside them.
@@ -567,10 +571,10 @@ An input whose endpoint has a worse path from elsewhere has no figure of its own
 compared with a flat timing of the block in the session that wrote the model (the same SPEF and
 constraints), and that figure must not be better than sign-off's. The tolerance is 10 ps, for the pin
 capacitance that the model lumps where sign-off sees the port's wire, and for the interpolation between
-the model's loads. On run 24 ``make handoff`` passed and wrote 17 views (the SDCs of three modes and the
-tester modes' shared file among them). Every port at SS, TT and FF came within -6.0 to +7.0 ps of its
+the model's loads. On run 28 ``make handoff`` passed and wrote 17 views (the SDCs of three modes and the
+tester modes' shared file among them). Every port at SS, TT and FF came within -5.6 to +7.0 ps of its
 reference, and 4 input hold figures (2 at SS, 1 at TT and 1 at FF) were compared with the flat timing.
-The model reads input hold up to 6.0 ps worse than its reference and output setup up to 4.5 ps worse,
+The model reads input hold up to 5.6 ps worse than its reference and output setup up to 4.5 ps worse,
 and output hold and input setup up to 5.3 and 7.0 ps better.
 
 The models leave out the ``shift`` and ``capture`` modes, the crossings between the two clocks (inside the block), and the
