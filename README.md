@@ -46,7 +46,9 @@ cells. Three over late registers went to SLVT: the root of lane 2's gated tree
 (`clock_sink_leaf_5`), went to RVT. The whole sign-off run ended in SIGNOFF PASS, 29 checks passed and
 none open, record 20 of 20 against run 24's, and `make signoff-own` passed: the floorplan check on the
 final database, the scan flush of all eight chains, `make figures`, the four-state simulation and `make
-check-modes`. On run 25's routed database, whose routes differ, the same ECO stage moves 28 cells in
+check-modes`. `signoff run signoff/vbr_engine.toml --release` at a8986c6 on run 28's build then ended in
+SIGNOFF PASS, 29 checks passed and none open (lock 2 of 2, record 20 of 20). On run 25's routed database,
+whose routes differ, the same ECO stage moves 28 cells in
 seven rounds and takes the skew from 90.7 to 69.8 ps. Records: `runs/release_1_2.rst` (section Release
 1.2.2), `runs/runs.rst`.
 
@@ -76,7 +78,7 @@ Open:
   b159211 mends that. Its sign-off run had passed.
 - Detailed routing repeated run 24's exactly in runs 26 and 28, each with 8 threads on 8 cores of their
   own. Run 25, whose 8 threads shared 7 cores with other runs, did not. The ECO stage now absorbs such a
-  difference in the skew; the other figures of a routing that differs were seen only on run 25.
+  difference in the skew. The other figures of a routing that differs were seen only on run 25.
 
 ## Release 1.2.1
 
@@ -340,7 +342,7 @@ says otherwise. Earlier releases' are in their sections and in `runs/release.rst
 | Scan modes timed | every scan flop clocked in shift and capture | `shift` and `capture` at SS, TT and FF with no unconstrained endpoint; shift setup +860.0 ps (SS) | sign-off, `make check-modes` |
 | Record | figures within 2% of `runs/signoff.csv` | renewed by run 24's whole run with `--record`; run 28's whole run compares with it, 20 of 20 | sign-off |
 | Hand-off views | each passes its own check | HANDOFF PASS: inputs, netlist, LEF, Liberty at SS, TT and FF (-5.6 to +7.0 ps of sign-off's port slacks, tolerance 10 ps); each check fails on its spoiled copy; built from run 26b, whose final database equals run 28's | `make handoff` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS in `func`, `shift` and `capture` at SS, TT and FF, in run 28's `make signoff` from a clean checkout; `--release` not yet run on release 1.2.2 | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS in `func`, `shift` and `capture` at SS, TT and FF, in run 28's `make signoff` from a clean checkout, and `signoff run --release` at a8986c6 on run 28's build: 29 passed, none open (lock 2 of 2, record 20 of 20) | sign-off, `--release` |
 
 The release has four exit criteria. Sign-off passes on the block. The accumulate loop meets setup at SS
 with OCV and no timing exception. The SLVT share is at most 25% of the cells. The sustained workload shows
