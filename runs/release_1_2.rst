@@ -526,7 +526,8 @@ flow to the ECO's GDS             6,692 s (``make stage-times``)
 
 The ECO's final database, DEF and netlist equal run 26b's byte for byte, and its SPEF and GDS differ only
 in their time stamps. The whole sign-off run ended in SIGNOFF PASS, 29 checks passed and none open, record
-20 of 20 against run 24's, and ``make signoff-own`` passed.
+20 of 20 against run 24's, and ``make signoff-own`` passed. ``signoff run --release`` at a8986c6 on the
+same build ended in SIGNOFF PASS, 29 checks passed and none open (lock 2 of 2, record 20 of 20).
 
 ======================================  ==============  ==============
 Figure (sign-off unless named)          Run 24          Run 28

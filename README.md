@@ -48,9 +48,8 @@ none open, record 20 of 20 against run 24's, and `make signoff-own` passed: the 
 final database, the scan flush of all eight chains, `make figures`, the four-state simulation and `make
 check-modes`. `signoff run signoff/vbr_engine.toml --release` at a8986c6 on run 28's build then ended in
 SIGNOFF PASS, 29 checks passed and none open (lock 2 of 2, record 20 of 20). On run 25's routed database,
-whose routes differ, the same ECO stage moves 28 cells in
-seven rounds and takes the skew from 90.7 to 69.8 ps. Records: `runs/release_1_2.rst` (section Release
-1.2.2), `runs/runs.rst`.
+whose routes differ, the same ECO stage moves 28 cells in seven rounds and takes the skew from 90.7 to
+69.8 ps. Records: `runs/release_1_2.rst` (section Release 1.2.2), `runs/runs.rst`.
 
 | Figure (sign-off unless named) | Release 1.2.1 (run 24) | Release 1.2.2 (run 28) |
 |---|---|---|
